@@ -23,7 +23,8 @@ are read with ``$readmemh``: one item a line, in hexadecimal.
      - the channel store image loaded before traffic, linear word ``W`` on line ``W`` (768 lines)
    * - ``reload.hex``
      - 16 digits
-     - the words of the load that an event arms, in load order (cases with a load only)
+     - the words of every load that the script arms, one load after another in script order and each in
+       load order (cases with a load only)
    * - ``ring_in.hex``
      - 40 digits
      - the input script, one item a line (below)
@@ -60,13 +61,39 @@ A 160-bit item of ``ring_in.hex`` has these fields:
    * - 131 to 128
      - zero
    * - 127 to 0
-     - ``data``; for kind 1, bits 4 to 0 are the first group and bits 12 to 8 the count
+     - ``data``; for kind 1, bits 4 to 0 are the first group and bits 12 to 8 the count, and for kind 4,
+       bit 0 asks for a held ``ring_out_ready`` (below)
 
 Expected outputs are split into segments by the resets of the ``clk`` domain in the script, numbered from
 0. Vectors in flight at such a reset are lost, so the outputs seen in a segment before its reset must be a
 prefix of that segment's list, and the outputs after it must equal the next segment's list exactly. A
 second sweep after such a reset finds an empty row, which the model predicts because the valid bits are
 cleared.
+
+The segment field has four bits, so a case contains at most 15 resets of the ``clk`` domain. Every file
+begins with a comment line that names its generator, and the generator writes the same files on every run
+because its seeds are fixed.
+
+Each bench run below has a folder of its own name. The three ready runs use the pattern of ``workload``
+(blocks of 32 first sweeps, each followed by the second sweeps of the same indices) with seeds of their own.
+Channel coefficients are random codes of about half range, with inverse norms encoded for a relaxation
+factor of 1.0 or 0.7, and first-sweep residuals have about a quarter of full range. A second sweep carries
+the output of its first sweep after the sweeps of seven other nodes with random channels, or random values
+where that output does not exist and in ``extremes``. A second sweep is placed at least eight vectors after
+the first sweep of its index, so the row that it reads is defined.
+
+The model applies a load in full at its kind 1 item. Every vector whose third beat comes before that item
+is swept with the old columns, and every later one with the new. The bench must therefore arm the load
+while ring in is idle and send the next beat only after the request has reached the ``clk`` domain. A reset
+item after a kind 1 item must not cut that load short, unless the reload writes the words already held, as
+it does in ``resets`` and ``apb``. A kind 1 item with a count of 0 or a first group plus count over 24 is a
+start that the node must refuse, and it takes no words.
+
+After a kind 4 item with bit 0 of ``data`` set, and once its wait is over, the bench holds
+``ring_out_ready`` low and sends beats without regard to ``ring_in_ready`` until the next kind 4 item,
+which raises ``ring_out_ready`` before it waits. The first beat follows the fall of ``ring_out_ready`` by at
+least four cycles, so no vector leaves the buffer in that time. The first 64 vectors are stored and every
+later one is discarded, which is how ``partial`` fills the buffer.
 
 Bench runs
 ----------

@@ -199,6 +199,8 @@ Where requests meet
      - refused with ``pslverr``; the running load goes on
    * - ``LOAD_START`` with a count of 0 or first group plus count over 24
      - refused with ``pslverr``
+   * - ``LOAD_START`` while ``STATUS.compute_reset`` is set
+     - refused with ``pslverr``
    * - load armed while vectors are in the buffer or in slots
      - vectors stored before the request reaches the ``clk`` domain are swept with the old columns, later
        ones with the new; a vector completed within the crossing window may fall on either side
@@ -229,7 +231,8 @@ Where requests meet
    * - reset of the ``clk`` domain during a load
      - the load ends; words written so far stay; ``load_busy`` falls once the ``pclk`` side sees the reset
    * - reset of the ``pclk`` domain during a load
-     - the load runs to its end; ``load_busy`` reads the synchronized acknowledge after the reset
+     - the load runs to its end, and ``load_busy`` stays set until it has, because the acknowledge is held
+       for the whole load
    * - APB read of a counter while it changes
      - returns the last complete copy, at most 200 ns old; all four counters come from one copy
    * - APB access in the first ``pclk`` cycle after ``presetn`` rises

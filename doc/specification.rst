@@ -298,8 +298,8 @@ to a read-only register and a refused load start, and such a write changes nothi
      - ``LOAD_START``
      - WO
      - 
-     - a write arms a load with ``LOAD_CONFIG``; refused while ``STATUS.load_busy`` is set, for a count
-       of 0 or a first group plus count over 24; reads zero
+     - a write arms a load with ``LOAD_CONFIG``; refused while ``STATUS.load_busy`` or
+       ``STATUS.compute_reset`` is set, for a count of 0 or a first group plus count over 24; reads zero
    * - 0x00C
      - ``STATUS``
      - RO
@@ -365,8 +365,10 @@ Crossings
 
 Configuration (the load request with its group fields) crosses from ``pclk`` to ``clk`` with a four-phase
 request and acknowledge. The group fields are held while the request is up. The ``clk`` side raises the
-acknowledge when the load has finished, and ``STATUS.load_busy`` is the request or the synchronized
-acknowledge. The counters cross the other way in a four-phase handshake of their own, the ``clk`` side
+acknowledge when it takes the request and holds it until the load has finished and the request has fallen,
+so ``STATUS.load_busy``, the request or the synchronized acknowledge, covers the whole load even across a
+reset of the ``pclk`` domain. The crossings assume that ``clk`` runs at least three times as fast as
+``pclk``, as it does in ``func``. The counters cross the other way in a four-phase handshake of their own, the ``clk`` side
 holding its copy while its request is up. The ``clk`` domain's reset state crosses to ``pclk`` through a
 synchronizer. Every synchronizer has two stages.
 

@@ -146,3 +146,37 @@ Bench runs
 The bench also checks on every cycle that no valid follows an edge at which the node's sampled ready was low
 without a high sample at the edge before, and that ``ring_in_ready`` is low during reset. A watchdog ends
 every run that stops making progress.
+
+Bench
+-----
+
+The bench ``precoder_node_tb`` holds the node at its default lane count, with ``clk`` at ``+period_ns`` and
+``pclk`` at 10 ns, 3.183 ns off the ``clk`` grid. Both resets are low from time zero while the ring-in, channel
+and ready inputs take random values, for 100 ``clk`` and 6 ``pclk`` cycles (64 and 4 in ``resets``). The bench
+then reads ``ID``, loads ``channel.hex`` and plays the script. A ring-in beat is sent only while the bench's
+registered copy of ``ring_in_ready`` is high. In seeded runs a random ready is high in three cycles of four,
+``channel_valid`` drops in one cycle of four and ring in pauses in one of eight. A kind 1 item holds ring in
+idle for 16 ``clk`` cycles after ``LOAD_START``, kind 2 holds ``rst_n`` low for 64 cycles (in ``clk_reset``
+with both readies low from 4 cycles before to 8 after), and kind 3 holds ``presetn`` low for 4 cycles and
+reads ``ID`` in the next cycle.
+
+========  ===================================================================================================
+Check     Rule
+========  ===================================================================================================
+outputs   each ring-out and transmit beat equals the next of its segment, and none comes beyond it
+readies   a valid needs each ready driven high at one of the two edges before the edge it follows
+reset     ``ring_in_ready``, ``channel_ready`` and both valids low from the fifth edge of a ``clk`` reset to the
+          second edge after it
+load      ``channel_ready`` high only in an armed load and at most two cycles after its last word, no beat out
+APB       ``pslverr`` per the register map, ``pready`` high in access phases outside reset, ``prdata`` zero
+          outside read access phases, counters equal to ``counters.hex`` at the end
+watchdog  50,000 ``clk`` cycles with no beat, channel word or APB transfer
+========  ===================================================================================================
+
+``apb`` also checks reset values with ``rst_n`` held, ignored address bits, refused writes, seven unmapped
+addresses, seven refused starts and a start refused during a load. ``resets`` first starts a reset in each
+cycle around a load request (``clk`` 40 to 62, ``pclk`` 0 to 12), its acknowledge (``clk`` 0 to 44, ``pclk``
+0 to 6) and a counter change (24 ``pclk`` cycles, 24 ``clk`` steps of 11). After each, a one-group load must
+complete and the counters must read the stray beats sent, or zero after a ``clk`` reset. ``vector_cycles`` is
+the mean spacing of transmit beat 0 over the middle half of the vectors, and the sweep figures count from the
+edge taking ring-in beat 0 to the edge sending the third ring-out beat.

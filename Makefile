@@ -1,0 +1,74 @@
+LANES ?= 3
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+export LANES BUILD_DIR RTL_FILES
+
+OPENROAD = openroad -exit -no_splash -no_init -threads 8
+SDC_FILES = constraints/flow.sdc constraints/func.sdc
+STAGE_FILES = flow/settings.tcl $(SDC_FILES)
+
+.PHONY: synth scan floorplan place check_floorplan clean
+.PHONY: 1_synth 2_scan 3_floorplan 4_macros 5_grid 6_taps 7_global 8_repair 9_place
+
+# stages
+# A stage reruns when the hash of its inputs differs from the one kept beside its checkpoint. File dates
+# are not used, because the checkout is laid anew in every session while build/ is kept.
+# $(call stage,checkpoint,input files,other inputs,command)
+define stage
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@hash=$$({ echo "$(3)"; cat $(2); } | sha256sum | cut -c1-64); \
+	if [ -f $(BUILD_DIR)/$(1) ] && [ "$$(cat $(BUILD_DIR)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1) is up to date"; \
+	else \
+		rm -f $(BUILD_DIR)/$(1).hash; \
+		echo "$(1)"; \
+		start=$$(date +%s); \
+		if ! ( $(4) ) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
+			tail -20 $(BUILD_DIR)/logs/$(1).log; \
+			echo "$(1) failed, see $(BUILD_DIR)/logs/$(1).log"; \
+			exit 1; \
+		fi; \
+		echo "$(1) $$(($$(date +%s) - start)) s" >> $(BUILD_DIR)/reports/run_times.txt; \
+		echo $$hash > $(BUILD_DIR)/$(1).hash; \
+	fi
+endef
+
+1_synth:
+	$(call stage,1_synth.v,flow/settings.tcl flow/synth.tcl $(RTL_FILES),$(LANES) $(RTL_FILES) $(shell yosys -V),yosys -c flow/synth.tcl)
+
+2_scan: 1_synth
+	$(call stage,2_scan.odb,$(STAGE_FILES) flow/scan.tcl $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/units.txt,$(shell openroad -version),$(OPENROAD) flow/scan.tcl)
+
+3_floorplan: 2_scan
+	$(call stage,3_floorplan.odb,$(STAGE_FILES) flow/floorplan.tcl $(BUILD_DIR)/2_scan.odb,,$(OPENROAD) flow/floorplan.tcl)
+
+4_macros: 3_floorplan
+	$(call stage,4_macros.odb,$(STAGE_FILES) flow/macros.tcl flow/pin_order.tcl $(BUILD_DIR)/3_floorplan.odb,,$(OPENROAD) flow/macros.tcl)
+
+5_grid: 4_macros
+	$(call stage,5_grid.odb,$(STAGE_FILES) flow/grid.tcl $(BUILD_DIR)/4_macros.odb,,$(OPENROAD) flow/grid.tcl)
+
+6_taps: 5_grid
+	$(call stage,6_taps.odb,$(STAGE_FILES) flow/taps.tcl $(BUILD_DIR)/5_grid.odb,,$(OPENROAD) flow/taps.tcl)
+
+7_global: 6_taps
+	$(call stage,7_global.odb,$(STAGE_FILES) flow/global.tcl $(BUILD_DIR)/6_taps.odb,,$(OPENROAD) flow/global.tcl)
+
+8_repair: 7_global
+	$(call stage,8_repair.odb,$(STAGE_FILES) flow/repair.tcl $(BUILD_DIR)/7_global.odb,,$(OPENROAD) flow/repair.tcl)
+
+# congestion and the picture come from a session of their own, which runs the gui offscreen
+9_place: 8_repair
+	$(call stage,9_place.odb,$(STAGE_FILES) flow/place.tcl flow/place_views.tcl $(BUILD_DIR)/8_repair.odb,,\
+		$(OPENROAD) flow/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/place_views.tcl)
+
+synth: 1_synth
+scan: 2_scan
+floorplan: 6_taps
+place: 9_place
+
+check_floorplan: 9_place
+	CHECK_ODB=$(BUILD_DIR)/9_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)

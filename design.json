@@ -1,35 +1,42 @@
 {
   "top": "precoder_node",
   "files": [
-    "rtl/clock_gate.v",
-    "rtl/synchronizer.v",
-    "rtl/reset_synchronizer.v",
-    "rtl/sram_256x64.v",
-    "rtl/sram_256x128.v",
-    "rtl/regfile_128x64.v",
-    "rtl/apb_registers.v",
-    "rtl/residual_buffer.v",
-    "rtl/channel_store.v",
-    "rtl/sweep_control.v",
-    "rtl/product_lane.v",
-    "rtl/step_scaler.v",
-    "rtl/update_lane.v",
-    "rtl/transmit_store.v",
-    "rtl/egress.v",
-    "rtl/precoder_node.v"
+    "rtl/*.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "precoder_node_tb",
-    "files": ["tb/precoder_node_tb.sv"],
+    "files": [
+      "tb/precoder_node_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -49,9 +56,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/precoder_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_vector_cycles", "claimed": 64},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

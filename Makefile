@@ -51,8 +51,11 @@ endef
 6_taps: 5_grid
 	$(call stage,6_taps.odb,$(STAGE_FILES) flow/taps.tcl $(BUILD_DIR)/5_grid.odb,,$(OPENROAD) flow/taps.tcl)
 
+# a constraint that names an object which does not exist fails the stage
+UNMATCHED_CHECK = ! grep -E 'STA-(0363|0364|0365|0366|0138|0471)' $(BUILD_DIR)/logs/7_global.odb.log
+
 7_global: 6_taps
-	$(call stage,7_global.odb,$(STAGE_FILES) flow/global.tcl $(BUILD_DIR)/6_taps.odb,,$(OPENROAD) flow/global.tcl)
+	$(call stage,7_global.odb,$(STAGE_FILES) flow/global.tcl $(BUILD_DIR)/6_taps.odb,,$(OPENROAD) flow/global.tcl && $(UNMATCHED_CHECK))
 
 8_repair: 7_global
 	$(call stage,8_repair.odb,$(STAGE_FILES) flow/repair.tcl $(BUILD_DIR)/7_global.odb,,$(OPENROAD) flow/repair.tcl)

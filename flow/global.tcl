@@ -11,5 +11,29 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
+
+# every supply pin on its net
+global_connect
+set unpowered {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unpowered [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $unpowered] > 0} {
+    error "global: [llength $unpowered] supply pins unconnected, first [lindex $unpowered 0]"
+}
+
+# no unconstrained endpoint or unclocked register in func
+set setup_report [file join $report_dir 7_global_check_setup.txt]
+set_case_analysis 0 [get_ports scan_enable]
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
+unset_case_analysis [get_ports scan_enable]
+if {[file size $setup_report] > 0} {
+    error "global: check_setup reports problems, see $setup_report"
+}
+
 save_checkpoint 7_global.odb
 report_stage_timing 7_global

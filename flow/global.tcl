@@ -31,8 +31,21 @@ set setup_report [file join $report_dir 7_global_check_setup.txt]
 set_case_analysis 0 [get_ports scan_enable]
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
 unset_case_analysis [get_ports scan_enable]
-if {[file size $setup_report] > 0} {
-    error "global: check_setup reports problems, see $setup_report"
+# Scan inputs stay open until the chains are stitched, so their SI pins are let through. So are the first
+# stages of the reset synchronizers: rst_n and presetn carry no input delay, which marks them asynchronous,
+# and their set_max_delay bound is judged by sign-off.
+set problems {}
+set channel [open $setup_report]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match {Warning: There are * unconstrained endpoints.} $line] || [string match {*/SI} $line]
+        || [string match {  clk_reset.first_stage_reg/D} $line] || [string match {  pclk_reset.first_stage_reg/D} $line]} {
+        continue
+    }
+    lappend problems $line
+}
+close $channel
+if {[llength $problems] > 0} {
+    error "global: check_setup reports [llength $problems] problems, first '[lindex $problems 0]', see $setup_report"
 }
 
 save_checkpoint 7_global.odb

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Timing is in ``func`` at the slow (SS)
+and fast (FF) corners with ideal clocks until the clock tree exists, 5% derates, 10% on the macros, and 30 ps
+setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - Hold WNS FF (ps)
+     - Overflow
+     - DRC
+     - Cell area (um^2)
+     - Record
+   * - 1
+     - 0555c43
+     - synthesis, LANES 3 and 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,759 (3), 9,054 (4)
+     - ``01_first_synthesis.rst``
+   * - 2
+     - daba87b
+     - detailed placement
+     - +155.8
+     - 0
+     - +7.7
+     - 0 (global-route estimate)
+     - 
+     - 8,643 after scan
+     - ``02_placement.rst``

@@ -9,6 +9,7 @@ STAGE_FILES = flow/settings.tcl $(SDC_FILES)
 
 .PHONY: synth scan floorplan place check_floorplan clean
 .PHONY: 1_synth 2_scan 3_floorplan 4_macros 5_grid 6_taps 7_global 8_repair 9_place
+.PHONY: 10_stitch 11_cts 12_groute route_global
 
 # stages
 # A stage reruns when the hash of its inputs differs from the one kept beside its checkpoint. File dates
@@ -52,7 +53,8 @@ endef
 	$(call stage,6_taps.odb,$(STAGE_FILES) flow/taps.tcl $(BUILD_DIR)/5_grid.odb,,$(OPENROAD) flow/taps.tcl)
 
 # a constraint that names an object which does not exist fails the stage
-UNMATCHED_CHECK = ! grep -E 'STA-(0363|0364|0365|0366|0138|0471)' $(BUILD_DIR)/logs/7_global.odb.log
+# The log is also the output of this command, so grep reads it through a pipe.
+UNMATCHED_CHECK = ! cat $(BUILD_DIR)/logs/7_global.odb.log | grep -E 'STA-(0363|0364|0365|0366|0138|0471|0472|0473)'
 
 7_global: 6_taps
 	$(call stage,7_global.odb,$(STAGE_FILES) flow/global.tcl $(BUILD_DIR)/6_taps.odb,,$(OPENROAD) flow/global.tcl && $(UNMATCHED_CHECK))
@@ -65,10 +67,20 @@ UNMATCHED_CHECK = ! grep -E 'STA-(0363|0364|0365|0366|0138|0471)' $(BUILD_DIR)/l
 	$(call stage,9_place.odb,$(STAGE_FILES) flow/place.tcl flow/place_views.tcl $(BUILD_DIR)/8_repair.odb,,\
 		$(OPENROAD) flow/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/place_views.tcl)
 
+10_stitch: 9_place
+	$(call stage,10_stitch.odb,$(STAGE_FILES) flow/stitch.tcl $(BUILD_DIR)/9_place.odb,,$(OPENROAD) flow/stitch.tcl)
+
+11_cts: 10_stitch
+	$(call stage,11_cts.odb,$(STAGE_FILES) flow/cts.tcl $(BUILD_DIR)/10_stitch.odb,,$(OPENROAD) flow/cts.tcl)
+
+12_groute: 11_cts
+	$(call stage,12_groute.odb,$(STAGE_FILES) flow/groute.tcl $(BUILD_DIR)/11_cts.odb,,$(OPENROAD) flow/groute.tcl)
+
 synth: 1_synth
 scan: 2_scan
 floorplan: 6_taps
 place: 9_place
+route_global: 12_groute
 
 check_floorplan: 9_place
 	CHECK_ODB=$(BUILD_DIR)/9_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -115,7 +115,7 @@ its inner-product half and one in its update half.
      - 20.8 M vectors/s
      - 11.5 M/s needed (410 subcarriers x 28,000 symbols/s), so at most 86.9 cycles a vector
    * - sweep through an idle node
-     - about 150 cycles
+     - 144 cycles (bench ``idle_sweep`` at commit 0555c43)
      - about 140 cycles
      - 8 loops, plus ingress, slot wait and egress; at most 160
 
@@ -130,7 +130,8 @@ A free-running phase counter, which advances with the compute path, divides time
 12 / LANES cycles. The slots take turns in fixed rotation, so a slot's next antenna starts one loop after
 its last. In cycle ``j`` of a slot's turn lane ``l`` reads user ``LANES * j + l`` of that slot.
 
-The stages of one antenna at 3 lanes, counted from the cycle in which the first user is read, are:
+The stages of one antenna, counted from the cycle in which the first user is read, are these (4 lanes in
+parentheses).
 
 .. list-table::
    :header-rows: 1
@@ -138,27 +139,31 @@ The stages of one antenna at 3 lanes, counted from the cycle in which the first 
    * - Cycle
      - Stage
    * - 0 to 1
-     - complex product conj(h) x r of one user (two stages)
-   * - 2 to 5
+     - complex product conj(h) x r of one user: Booth rows reduced to four, then to two and added
+   * - 2 to 5 (2 to 4)
      - accumulation of the lane's users
-   * - 6
+   * - 6 (5)
      - lane sums travel to the step scaler (wire stage)
-   * - 7
+   * - 7 (6)
      - sum across the lanes
-   * - 8 to 9
-     - multiply by the mantissa, shift by the exponent, round and saturate to the step
-   * - 10
+   * - 8 (7)
+     - mantissa times the inner product in carry-save form, rounding constant folded in
+   * - 9 (8)
+     - final add of the scaled product
+   * - 10 (9)
+     - shift by 25 - e and saturate to the step
+   * - 11 (10)
      - the step travels to the lanes (wire stage), and the sample takes the step
-   * - 11 to 12
+   * - 12 to 13 (11 to 12)
      - step x h of one user
-   * - 13
+   * - 14 (13)
      - residual minus product, round, saturate and write
-   * - 16
+   * - 16 (15)
      - the next antenna reads the residual
 
-User ``j`` of the turn is written at the end of cycle 13 + j and read again in cycle 16 + j, so the loop has
-two spare cycles. An RTL assertion holds the loop at 18 cycles at most. At 4 lanes the same stages serve a
-15-cycle loop with three users a lane.
+The final add has a cycle of its own, which takes one of the loop's two spare cycles. User ``j`` of the turn is now written at the end of cycle 14 + j and read again
+in cycle 16 + j, so one spare cycle remains and the loop stays at 16 cycles (15 at 4 lanes). An RTL assertion
+holds the loop at 18 cycles at most and every write ahead of the next read.
 
 Each lane keeps the residuals of its own users for every slot in registers. Each slot keeps its eight
 samples in registers: zero at the start of a first sweep, and at the start of a second sweep the row that the

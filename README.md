@@ -49,8 +49,8 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs the reference model's tests, sign-off of the lock, design, bench, coverage and mutants, the flow
-through global placement (which stops on an unconnected supply pin, an unconstrained endpoint or a
-constraint that matches nothing), early sign-off on the placed database and the floorplan check.
+through detailed placement (whose global stage stops on an unconnected supply pin, an unconstrained endpoint
+or a constraint that matches nothing), early sign-off on the placed database and the floorplan check.
 
 | Command | Result |
 |---|---|

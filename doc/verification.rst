@@ -180,3 +180,22 @@ cycle around a load request (``clk`` 40 to 62, ``pclk`` 0 to 12), its acknowledg
 complete and the counters must read the stray beats sent, or zero after a ``clk`` reset. ``vector_cycles`` is
 the mean spacing of transmit beat 0 over the middle half of the vectors, and the sweep figures count from the
 edge taking ring-in beat 0 to the edge sending the third ring-out beat.
+
+Open points
+-----------
+
+These are known gaps of the verification as it stands. Each is still open.
+
+* Three mutants of sign-off's draw survive (27 of 30 caught, 20 of 20 in control logic). Bit 12 of the
+  ``OVERWRITE_COUNT`` copy is never set, because no case makes 4,096 overwrites. A stuck term of the
+  imaginary step's range test in the saturation logic is not reached by ``extremes``. A write that also
+  loads a transmit store macro's output register changes nothing that is read afterwards, so no run can see
+  it.
+* The loop assertion in the update lane checks the configured write and read stages against the loop length.
+  It does not follow each residual through the ring at run time.
+* The bench obeys a registered copy of ``ring_in_ready``, so its first beat after a reset of the ``clk``
+  domain arrives three edges after ready rises, not at the first edge after the reset ends.
+* The crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the APB block
+  alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request.
+* Gate-level simulation, the scan shift simulation through every chain and the four-state simulation of the
+  final netlist have not been run, because the flow ends at placement and the chains are not stitched.

@@ -40,8 +40,8 @@ the next one.
 Reading counters
 ~~~~~~~~~~~~~~~~
 
-Each read returns the latest copy of the four counters, which is renewed every 60 to 90 ns at the nominal
-clocks. Reads in successive transfers can come from successive copies.
+Each read returns the latest copy of the four counters, which is at most 200 ns old. All four come from one
+copy, but reads in successive transfers can come from successive copies.
 
 Around resets
 ~~~~~~~~~~~~~

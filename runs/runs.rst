@@ -38,3 +38,23 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 
      - 8,643 after scan
      - ``02_placement.rst``
+   * - 3
+     - 2cdead2
+     - clock tree
+     - +7.4
+     - 0
+     - -12.5
+     - 
+     - 
+     - 
+     - ``04_clock_tree_and_global_route.rst``
+   * - 4
+     - 2cdead2
+     - global route
+     - -49.7
+     - -64.6
+     - -47.6
+     - 0
+     - 
+     - 
+     - ``04_clock_tree_and_global_route.rst``

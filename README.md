@@ -10,24 +10,24 @@ forwards. After a vector's second sweep the samples go to the IFFT. Three user l
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. The flow ends at detailed placement; clock tree, routing, GDS, hand-off
-views and the whole sign-off run are still open (`signoff/pending`).
+The design is **not signed off**. The flow reaches global routing, where skew and timing are not yet closed;
+detailed routing, GDS, hand-off views and the whole sign-off run are still open (`signoff/pending`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Clock `clk` at SS, setup | 1.0 GHz, WNS >= 0 | +155.8 ps WNS after detailed placement, ideal clocks | daba87b, run 2 | open: no tree, routing or extraction |
-| Hold at FF | >= 0 with 8 ps | +7.7 ps after detailed placement, ideal clocks | daba87b, run 2 | open |
+| Clock `clk` at SS, setup | 1.0 GHz, WNS >= 0 | +155.8 ps placed with ideal clocks; +7.4 ps after the tree; -49.7 ps after global route | daba87b, run 2; 2cdead2, runs 3 and 4 | open |
+| Hold at FF | >= 0 with 8 ps | +7.7 ps placed; -12.5 ps after the tree; -47.6 ps after global route | daba87b, run 2; 2cdead2, runs 3 and 4 | open |
 | Sustained throughput | <= 86.9 cycles a vector | 64 cycles (`bench_vector_cycles`) | 0555c43, bench `test=workload` | met in RTL simulation |
 | Sweep through an idle node | <= 160 cycles | 144 cycles (`bench_sweep_cycles`) | 0555c43, bench `test=idle_sweep` | met in RTL simulation |
 | Residual loop | <= 18 cycles | 16 cycles, held by an RTL assertion | 0555c43, every bench run | met in RTL simulation |
 | Randomized readies, bit-exact, no vector lost | pass | pass | 0555c43, bench `test=random_ready` | met in RTL simulation |
 | Size | about 50,000 cells, at most 100,000 | 52,870 cells at 3 lanes (61,781 at 4) | 0555c43, run 1 | met at synthesis |
 | Utilization | 52% | 51.8% at the floorplan, outline 311.85 x 89.10 um core | daba87b, run 2 | met at placement |
-| Skew within `clk` | <= 80 ps | not measured | | open: no clock tree |
+| Skew within `clk` | <= 80 ps | 127 ps at SS, 85 ps at FF over the register clock pins | 2cdead2, run 3 | open |
 | SLVT share | <= 35% of cells | 15.4% at synthesis | 0555c43, run 1 | open on the final layout |
-| Signal layers | M1 to M7 | flow limit M2 to M7 for routing | | open: no routing |
+| Signal layers | M1 to M7 | M2 to M7 in global route, no overflow | 2cdead2, run 4 | open: no detailed routing |
 | Static IR drop | <= 3% per rail | not measured | | open |
 | Coverage | 90% lines and branches | lines 100%, branches 99.6% | 0555c43, sign-off `coverage` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 0555c43, sign-off `mutants` | met |
@@ -55,6 +55,7 @@ or a constraint that matches nothing), early sign-off on the placed database and
 | Command | Result |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow/` (about 8 minutes on 8 threads) |
+| `make route_global` | scan stitching, clock tree and global route after placement (about 6 minutes) |
 | `make synth LANES=4 BUILD_DIR=build/flow_lanes4` | synthesis at the other lane count |
 | `make check_floorplan` | floorplan, pin and scan check of the placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |

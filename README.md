@@ -1,6 +1,6 @@
 # precoder_node
 
-`precoder_node` is a zero-forcing precoder node for a decentralized massive-MIMO downlink, in ASAP7, closed
+`precoder_node` is a zero-forcing precoder node for a decentralized massive-MIMO downlink, in ASAP7, to be closed
 at 1.0 GHz at SS (0.63 V, 100 C) as one flat block with eight SRAM macros. Residual vectors of twelve
 users arrive on a ring, one per subcarrier. For each of its eight antennas the node forms the inner product
 of the residual with the antenna's channel column, scales it by the stored inverse norm into a step, adds
@@ -29,8 +29,8 @@ detailed routing, GDS, hand-off views and the whole sign-off run are still open 
 | SLVT share | <= 35% of cells | 15.4% at synthesis | 0555c43, run 1 | open on the final layout |
 | Signal layers | M1 to M7 | M2 to M7 in global route, no overflow | 2cdead2, run 4 | open: no detailed routing |
 | Static IR drop | <= 3% per rail | not measured | | open |
-| Coverage | 90% lines and branches | lines 100%, branches 99.6% | 0555c43, sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 0555c43, sign-off `mutants` | met |
+| Coverage | 90% lines and branches | lines 100%, branches 99.2% | 294d065, `.ci/run` in a fresh clone | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 294d065, `.ci/run` in a fresh clone | met |
 | DRC, LVS | clean | not run | | open: no GDS |
 
 Figures from the bench and sign-off's function checks come from `signoff run signoff/precoder_node.toml

@@ -458,9 +458,10 @@ outline at RTL freeze.
      - 3
      - 842.7
 
-With cells of 0.12 to 0.14 um^2 on average, 50,000 cells give a core of 80 to 84 um in height, lower than
-the 84 um transmit macros. The core is therefore at least 312 rows (84.24 um) tall, the 1:3.5 aspect is kept,
-and the utilization below 52% that follows is listed as a miss with its figures. Macros stand in N, FN, S or
+The core must be at least 312 rows (84.24 um) tall for the 84 um transmit macros. If the 52% outline were
+lower, the aspect would be kept, the height raised, and the utilization below 52% listed as a miss. At three
+lanes the cell area after scan insertion is 8,643 um^2, which gives a core of 311.85 x 89.10 um (330 rows)
+at 51.8%, so the macros fit (run 2 of the run table). The outline is fixed from this figure at RTL freeze. Macros stand in N, FN, S or
 FS orientation only, since a FinFET process keeps every gate in one direction.
 
 .. list-table::

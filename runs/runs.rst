@@ -58,3 +58,13 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 
      - 
      - ``04_clock_tree_and_global_route.rst``
+   * - 5
+     - 9b76d2e
+     - global route, balanced tree
+     - -19.4
+     - -74.8
+     - -61.5
+     - 0
+     - 
+     - 
+     - ``05_skew.rst``

@@ -10,24 +10,24 @@ forwards. After a vector's second sweep the samples go to the IFFT. Three user l
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. The flow reaches global routing, where skew and timing are not yet closed;
+The design is **not signed off**. The flow reaches global routing, where timing is not yet closed;
 detailed routing, GDS, hand-off views and the whole sign-off run are still open (`signoff/pending`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Clock `clk` at SS, setup | 1.0 GHz, WNS >= 0 | +155.8 ps placed with ideal clocks; +7.4 ps after the tree; -49.7 ps after global route | daba87b, run 2; 2cdead2, runs 3 and 4 | open |
-| Hold at FF | >= 0 with 8 ps | +7.7 ps placed; -12.5 ps after the tree; -47.6 ps after global route | daba87b, run 2; 2cdead2, runs 3 and 4 | open |
+| Clock `clk` at SS, setup | 1.0 GHz, WNS >= 0 | +155.8 ps placed with ideal clocks; +0.3 ps after the tree; -19.4 ps (TNS -74.8 ps) after global route | daba87b, run 2; 9b76d2e, run 5 | open |
+| Hold at FF | >= 0 with 8 ps | +7.7 ps placed; +1.3 ps after the tree; -61.5 ps after global route, no repair there yet | daba87b, run 2; 9b76d2e, run 5 | open |
 | Sustained throughput | <= 86.9 cycles a vector | 64 cycles (`bench_vector_cycles`) | 0555c43, bench `test=workload` | met in RTL simulation |
 | Sweep through an idle node | <= 160 cycles | 144 cycles (`bench_sweep_cycles`) | 0555c43, bench `test=idle_sweep` | met in RTL simulation |
 | Residual loop | <= 18 cycles | 16 cycles, held by an RTL assertion | 0555c43, every bench run | met in RTL simulation |
 | Randomized readies, bit-exact, no vector lost | pass | pass | 0555c43, bench `test=random_ready` | met in RTL simulation |
 | Size | about 50,000 cells, at most 100,000 | 52,870 cells at 3 lanes (61,781 at 4) | 0555c43, run 1 | met at synthesis |
 | Utilization | 52% | 51.8% at the floorplan, outline 311.85 x 89.10 um core | daba87b, run 2 | met at placement |
-| Skew within `clk` | <= 80 ps | 127 ps at SS, 85 ps at FF over the register clock pins | 2cdead2, run 3 | open |
+| Skew within `clk` | <= 80 ps | 44.2 ps at SS, 45.8 ps at FF over the register clock pins, after the tree | 9b76d2e, run 5 | met after the tree; open until sign-off measures it |
 | SLVT share | <= 35% of cells | 15.4% at synthesis | 0555c43, run 1 | open on the final layout |
-| Signal layers | M1 to M7 | M2 to M7 in global route, no overflow | 2cdead2, run 4 | open: no detailed routing |
+| Signal layers | M1 to M7 | M2 to M7 in global route, no overflow | 9b76d2e, run 5 | open: no detailed routing |
 | Static IR drop | <= 3% per rail | not measured | | open |
 | Coverage | 90% lines and branches | lines 100%, branches 99.2% | 294d065, `.ci/run` in a fresh clone | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 294d065, `.ci/run` in a fresh clone | met |

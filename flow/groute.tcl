@@ -11,6 +11,22 @@ set_global_routing_layer_adjustment M3-M7 0.25
 tee -file [file join $report_dir 12_groute_congestion.txt] [list global_route -verbose \
     -congestion_report_file [file join $report_dir 12_groute_overflow.rpt]]
 
+# repair on global-route parasitics
+# Clock-gate enables lose about 20 ps against the placement estimate, and hold at FF has had no repair
+# since the tree. Cells that repair adds or resizes are legalized and their nets routed again.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 10
+puts "12_groute: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added by hold repair"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir 12_groute_overflow_repair.rpt]
+check_placement -verbose
+global_connect
+
 write_guides [file join $build_dir 12_groute.guide]
 
 # antennas

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+open_checkpoint 13_droute.odb
+
+# outputs
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+save_checkpoint final.odb
+write_def [file join $build_dir final.def]
+write_verilog -remove_cells [list *FILLER* *DECAP* TAPCELL*] [file join $build_dir final.v]
+
+# routed timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+foreach corner [dict keys $corners] {
+    write_spef -corner $corner [file join $build_dir final_$corner.spef]
+}
+report_stage_timing 14_final
+
+set report [open [file join $report_dir 14_final_area.txt] w]
+puts $report "[llength [[ord::get_db_block] getInsts]] instances"
+close $report
+report_design_area >> [file join $report_dir 14_final_area.txt]

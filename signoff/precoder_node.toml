@@ -1,4 +1,4 @@
-include = "signoff/precoder_node.limits.toml"
+include = ["signoff/precoder_node.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -32,3 +32,59 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# unused apb bits
+[[allow]]
+what = "unread_input"
+names = [
+    "paddr[0]", "paddr[1]",
+    "pwdata[5]", "pwdata[6]", "pwdata[7]",
+    "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
+    "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]",
+    "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
+]
+reason = "the APB registers are word addressed, and LOAD_CONFIG is the only register that stores write data, in bits 4 to 0 and 12 to 8"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["clk_reset.first_stage_reg"]
+modes = ["func"]
+reason = "rst_n is asynchronous at its pin and is sampled as data by a two-flop synchronizer in clk, because no ASAP7 scan flip-flop has an asynchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["pclk_reset.first_stage_reg"]
+modes = ["func"]
+reason = "presetn is asynchronous at its pin and is sampled as data by a two-flop synchronizer in pclk, because no ASAP7 scan flip-flop has an asynchronous reset"
+
+# clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["compute_reset_reg"]
+reason = "the clk domain's reset state is a level of at least 64 clk cycles, which the pclk side sees through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["counters.counter_request_reg", "channels.load_acknowledge_reg"]
+reason = "the counter request and the load acknowledge are four-phase handshake levels, each held until the pclk side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["counters.held_*"]
+to = ["registers.*_copy*"]
+reason = "the counter copy is held while the counter request is up, and pclk takes it once its synchronized request has risen"
+
+# pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.load_request_reg", "registers.counter_acknowledge_reg"]
+reason = "the load request and the counter acknowledge are four-phase handshake levels, each held until the clk side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.load_first*", "registers.load_count*"]
+to = ["channels.first_group*", "channels.group_count*"]
+reason = "the group fields are held while the load request is up, and clk takes them in the idle state once its synchronized request has risen"

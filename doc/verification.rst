@@ -186,11 +186,35 @@ Open points
 
 These are known gaps of the verification as it stands. Each is still open.
 
-* Three mutants of sign-off's draw survive (27 of 30 caught, 20 of 20 in control logic). Bit 12 of the
-  ``OVERWRITE_COUNT`` copy is never set, because no case makes 4,096 overwrites. A stuck term of the
-  imaginary step's range test in the saturation logic is not reached by ``extremes``. A write that also
-  loads a transmit store macro's output register changes nothing that is read afterwards, so no run can see
-  it.
+* One mutant of sign-off's draw survives (29 of 30 caught, 20 of 20 in control logic). It drops ``~write``
+  from ``read_pending <= chip_enable & ~write`` in the wrapper of the west transmit macro, so that the
+  wrapper's output register also loads at the edge after a write. No input sequence can show it, but
+  sign-off's proof does not decide it in time, and it is still counted as a survivor. The argument has
+  three steps.
+
+  #. A read and a write never fall in one cycle. ``take`` and ``finish`` are loaded from ``deciding`` in
+     ``sweep_control``, so both are high only in turn phase ``DECIDE_PHASE + 1``. ``writing`` is ``finish``
+     delayed by ``CAPTURE_DELAY`` stages of ``write_line``, which shift on a copy of the same advance term,
+     so it is high only in phase ``DECIDE_PHASE + 1 + CAPTURE_DELAY``. ``CAPTURE_DELAY`` is 3 at a turn of
+     4 cycles and 4 at a turn of 3, so the phases differ at either lane count.
+  #. The word read in advancing cycle T0 reaches the output register at the end of the next clock cycle.
+     It is used once, when ``source`` loads at the end of the second advancing cycle after T0 (T2), because
+     ``take_first`` and ``take_second`` shift on the advance term. ``source`` then takes the register itself
+     if T1 was the cycle before T2, or else ``held_data``, which ``read_hold`` copies from the register at
+     the end of the first stall cycle after T1. Either way the register is sampled after the word of T0 has
+     arrived and no later than the edge that ends the cycle after T1.
+  #. The mutant adds a load at the end of the cycle after each write. No write falls in T0, a write before
+     T0 loads the register before the word of T0 arrives, and a write in T2 or later loads it after the use.
+     A write in T1, which occurs only at 4 lanes, loads it at the edge that ends the cycle after T1, where
+     the register is sampled on the same edge and therefore before the load.
+
+  ``source`` is the only reader of the wrapper's output, so every sample and every port value is the same
+  with and without the mutant. Neither version accesses the macro in reset, since its enable includes
+  ``~reset``.
+* No case drives ``DISCARD_COUNT`` past 16, ``EMPTY_COUNT`` past 8 or ``TX_COUNT`` past 320, and only
+  ``apb`` drives ``OVERWRITE_COUNT`` past 4,096, to 4,097. Most bits of the ``pclk`` copies are therefore
+  never read as one, and a mutant that holds such a bit at zero would survive. No counter reaches its
+  saturation value.
 * The loop assertion in the update lane checks the configured write and read stages against the loop length.
   It does not follow each residual through the ring at run time.
 * The bench obeys a registered copy of ``ring_in_ready``, so its first beat after a reset of the ``clk``

@@ -295,12 +295,22 @@ def apb():
     sent[0] = scenario.first_sweeps(1, indices=[1], groups=[sent[0][0]])[0]
     scenario.first_sweeps(8, indices=list(range(20, 28)))
     scenario.second_sweeps(sent + [(0, 9, None)])
+
+    # OVERWRITE_COUNT past 4,096
+    # The same sixteen vectors are sent in every round to keep the case files compressible.
+    rounds = 257
+    repeated = [(scenario.rng.randrange(model.GROUPS), 100 + offset, random_residual(scenario.rng))
+                for offset in range(16)]
+    for _ in range(rounds):
+        for group, index, residual in repeated:
+            scenario.vector(0, group, index, residual)
+
     # a long load of the words already held keeps load_busy up without changing any result
     scenario.wait()
     scenario.arm(0, 0)
     scenario.arm(20, 5)
     scenario.arm(0, model.GROUPS, scenario.image)
-    scenario.expect(3, 1, 1, 4)
+    scenario.expect(3, 1 + len(repeated) * (rounds - 1), 1, 4)
     return scenario
 
 
@@ -311,6 +321,45 @@ EXTREME_EVENTS = [f"{site} {kind}"
                   for site in ("step I", "step Q", "sample I", "sample Q", "residual I", "residual Q")
                   for end in ("high", "low")] + \
                  ["shift 10", "shift 25", "mantissa 0"]
+
+
+def hadamard_rows():
+    # Paley construction of order 12
+    residues = {value * value % 11 for value in range(1, 11)}
+    jacobsthal = [[0 if row == column else 1 if (column - row) % 11 in residues else -1 for column in range(11)]
+                  for row in range(11)]
+    skew = [[0] + [1] * 11] + [[-1] + jacobsthal[row] for row in range(11)]
+    rows = [[skew[row][column] + (row == column) for column in range(12)] for row in range(12)]
+    for first in range(12):
+        for second in range(12):
+            product = sum(a * b for a, b in zip(rows[first], rows[second]))
+            if product != (12 if first == second else 0):
+                raise AssertionError(f"rows {first} and {second} of the Hadamard matrix are not orthogonal")
+    return rows
+
+
+def ladder_group(exponents):
+    return [([(511 * sign, 511 * sign) for sign in row], (4095, exponent))
+            for row, exponent in zip(hadamard_rows()[1:], exponents)]
+
+
+def along(coefficients, quarter_turn, sign):
+    if quarter_turn:
+        return [(-sign * 64 * imag, sign * 64 * real) for real, imag in coefficients]
+    return [(sign * 64 * real, sign * 64 * imag) for real, imag in coefficients]
+
+
+def step_saturations(columns, residual):
+    found = set()
+    samples = list(ZERO_SAMPLES)
+    for antenna, (coefficients, norm) in enumerate(columns):
+        events = Counter()
+        residual, samples[antenna] = model.antenna_step(coefficients, norm, residual, samples[antenna], events)
+        for part in ("I", "Q"):
+            for end in ("high", "low"):
+                if events[f"step {part} saturation {end}"]:
+                    found.add((part, end, 25 - norm[1]))
+    return found
 
 
 def single_user(user, value, norm):
@@ -347,6 +396,10 @@ def extremes():
     store[5] = [(coefficients, (1 + antenna, 15)) for antenna, (coefficients, _) in enumerate(store[5])]
     # all-zero columns
     store[6] = [([(0, 0)] * model.USERS, (0, 0)) for _ in range(model.ANTENNAS)]
+    # orthogonal full-range columns at every exponent
+    # A residual along one column leaves the steps of the other antennas at zero.
+    store[7] = ladder_group(range(8))
+    store[8] = ladder_group(range(8, 16))
 
     scenario = Scenario(12, store)
     events = Counter()
@@ -376,12 +429,26 @@ def extremes():
         index = scenario.next_index
         scenario.next_index += 1
         sent.append((group, index, scenario.vector(0, group, index, full_range())))
+    # both parts of the step saturated at both ends at every shift
+    saturations = set()
+    for group in (7, 8):
+        for coefficients, _ in store[group]:
+            for quarter_turn in (0, 1):
+                for sign in (1, -1):
+                    index = scenario.next_index
+                    scenario.next_index += 1
+                    residual = along(coefficients, quarter_turn, sign)
+                    saturations |= step_saturations(store[group], residual)
+                    sent.append((group, index, scenario.vector(0, group, index, residual)))
     # second sweeps from full-range residuals, so samples that start saturated are pushed further
     for group, index, _ in sent:
         scenario.vector(1, group, index, full_range())
     scenario.node.events = None
 
     missing = [event for event in EXTREME_EVENTS if not events[event]]
+    missing += [f"step {part} saturation {end} at shift {shift}"
+                for part in ("I", "Q") for end in ("high", "low") for shift in range(10, 26)
+                if (part, end, shift) not in saturations]
     if missing:
         raise AssertionError(f"extremes case misses {missing}")
     scenario.expect(0, 0, 0, len(sent))

@@ -96,6 +96,19 @@ def test_hand_worked_step():
     assert updated[2:] == [(123, -456)] * 10
 
 
+def test_ladder_moves_one_step():
+    columns = make_cases.ladder_group(range(8))
+    for antenna, (coefficients, _) in enumerate(columns):
+        for quarter_turn in (0, 1):
+            for sign in (1, -1):
+                _, samples = model.sweep(columns, make_cases.along(coefficients, quarter_turn, sign),
+                                         [(0, 0)] * model.ANTENNAS)
+                full_scale = 32767 if sign > 0 else -32768
+                expected = [(0, 0)] * model.ANTENNAS
+                expected[antenna] = (0, full_scale) if quarter_turn else (full_scale, 0)
+                assert samples == expected, (antenna, quarter_turn, sign)
+
+
 # memories
 
 def test_channel_word_layout():
@@ -227,6 +240,11 @@ def test_committed_cases_match_generation(tmp_path):
     assert committed == generated
     for path in generated:
         assert (CASES / path).read_text() == (fresh / path).read_text(), path
+
+
+def test_overwrite_count_reaches_bit_12():
+    counters = [int(line, 16) for line in read_hex(CASES / "apb" / "counters.hex")]
+    assert counters[1] >> 12 & 1
 
 
 @pytest.mark.parametrize("name", sorted(make_cases.CASES))

@@ -27,6 +27,85 @@ define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram_256x128 faker
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# pin channels
+# Several macros face the back of a neighbour across a channel of 3.3 to 5 um with no rows, and an M5
+# strap there stands 0.3 to 3 um from their pins. The router then finds no way out of some M4 pins
+# (DRT-0255). The M5 straps, and their vias, are cut out of each such channel over the length that the
+# two macros share, and stay whole elsewhere.
+set block [ord::get_db_block]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set channels {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pins_east [expr {[$inst getOrient] eq "MY"}]
+    set edge [expr {$pins_east ? [$box xMax] : [$box xMin]}]
+    set nearest ""
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        set far [expr {$pins_east ? [$other_box xMin] : [$other_box xMax]}]
+        set gap [expr {$pins_east ? $far - $edge : $edge - $far}]
+        if {$gap <= 0 || $gap > 6000} continue
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+            set nearest [list $gap $far [expr {max([$box yMin], [$other_box yMin])}] [expr {min([$box yMax], [$other_box yMax])}]]
+        }
+    }
+    if {$nearest eq ""} continue
+    lassign $nearest gap far bottom top
+    lappend channels [list [expr {min($edge, $far)}] [expr {max($edge, $far)}] $bottom $top]
+}
+
+proc via_touches {sbox layer} {
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+    }
+    return [expr {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer}]
+}
+
+set doomed {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            foreach channel $channels {
+                lassign $channel left right bottom top
+                if {[$sbox xMin] < $left || [$sbox xMax] > $right || [$sbox yMax] <= $bottom || [$sbox yMin] >= $top} continue
+                if {[$sbox isVia] ? [via_touches $sbox $m5] : [$sbox getTechLayer] eq $m5} {
+                    lappend doomed [list $swire $sbox $bottom $top]
+                }
+                break
+            }
+        }
+    }
+}
+set cut 0
+foreach entry $doomed {
+    lassign $entry swire sbox bottom top
+    if {[$sbox isVia]} {
+        odb::dbSBox_destroy $sbox
+        continue
+    }
+    set pieces {}
+    if {[$sbox yMin] < $bottom} {
+        lappend pieces [list [$sbox yMin] $bottom]
+    }
+    if {[$sbox yMax] > $top} {
+        lappend pieces [list $top [$sbox yMax]]
+    }
+    set x0 [$sbox xMin]
+    set x1 [$sbox xMax]
+    set shape [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+    foreach piece $pieces {
+        odb::dbSBox_create $swire $m5 $x0 [lindex $piece 0] $x1 [lindex $piece 1] $shape
+    }
+    incr cut
+}
+puts "grid: M5 straps cut in $cut places across [llength $channels] pin channels"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -9,7 +9,7 @@ STAGE_FILES = flow/settings.tcl $(SDC_FILES)
 
 .PHONY: synth scan floorplan place check_floorplan clean
 .PHONY: 1_synth 2_scan 3_floorplan 4_macros 5_grid 6_taps 7_global 8_repair 9_place
-.PHONY: 10_stitch 11_cts 12_groute 13_droute 14_final route_global route final
+.PHONY: 10_stitch 11_cts 12_groute 13_droute 14_eco 15_final route_global route final
 
 # stages
 # A stage reruns when the hash of its inputs differs from the one kept beside its checkpoint. File dates
@@ -79,8 +79,11 @@ UNMATCHED_CHECK = ! cat $(BUILD_DIR)/logs/7_global.odb.log | grep -E 'STA-(0363|
 13_droute: 12_groute
 	$(call stage,13_droute.odb,$(STAGE_FILES) flow/droute.tcl $(BUILD_DIR)/12_groute.odb,,$(OPENROAD) flow/droute.tcl)
 
-14_final: 13_droute
-	$(call stage,final.odb,$(STAGE_FILES) flow/final.tcl flow/gds.sh $(BUILD_DIR)/13_droute.odb,$(shell klayout -v),\
+14_eco: 13_droute
+	$(call stage,14_eco.odb,$(STAGE_FILES) flow/eco.tcl $(BUILD_DIR)/13_droute.odb,,$(OPENROAD) flow/eco.tcl)
+
+15_final: 14_eco
+	$(call stage,final.odb,$(STAGE_FILES) flow/final.tcl flow/gds.sh $(BUILD_DIR)/14_eco.odb,$(shell klayout -v),\
 		$(OPENROAD) flow/final.tcl && flow/gds.sh)
 
 synth: 1_synth
@@ -89,7 +92,7 @@ floorplan: 6_taps
 place: 9_place
 route_global: 12_groute
 route: 13_droute
-final: 14_final
+final: 15_final
 
 check_floorplan: 9_place
 	CHECK_ODB=$(BUILD_DIR)/9_place.odb $(OPENROAD) scripts/check_floorplan.tcl

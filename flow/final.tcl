@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_checkpoint 13_droute.odb
+open_checkpoint 14_eco.odb
 
 # outputs
 # The database and DEF are written ahead of extraction, which drops the router's patches.
@@ -10,13 +10,15 @@ write_verilog -remove_cells [list *FILLER* *DECAP* TAPCELL*] [file join $build_d
 
 # routed timing
 define_process_corner -ext_model_index 0 X
+# The kit has one set of extraction rules, which both corners read back.
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir final.spef]
 foreach corner [dict keys $corners] {
-    write_spef -corner $corner [file join $build_dir final_$corner.spef]
+    read_spef -corner $corner [file join $build_dir final.spef]
 }
-report_stage_timing 14_final
+report_stage_timing 15_final
 
-set report [open [file join $report_dir 14_final_area.txt] w]
+set report [open [file join $report_dir 15_final_area.txt] w]
 puts $report "[llength [[ord::get_db_block] getInsts]] instances"
 close $report
-report_design_area >> [file join $report_dir 14_final_area.txt]
+report_design_area >> [file join $report_dir 15_final_area.txt]

@@ -41,7 +41,6 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set pins_east [expr {[$inst getOrient] eq "MY"}]
     set edge [expr {$pins_east ? [$box xMax] : [$box xMin]}]
-    set nearest ""
     foreach other [$block getInsts] {
         if {$other eq $inst || ![[$other getMaster] isBlock]} continue
         set other_box [$other getBBox]
@@ -49,13 +48,9 @@ foreach inst [$block getInsts] {
         set far [expr {$pins_east ? [$other_box xMin] : [$other_box xMax]}]
         set gap [expr {$pins_east ? $far - $edge : $edge - $far}]
         if {$gap <= 0 || $gap > 6000} continue
-        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
-            set nearest [list $gap $far [expr {max([$box yMin], [$other_box yMin])}] [expr {min([$box yMax], [$other_box yMax])}]]
-        }
+        lappend channels [list [expr {min($edge, $far)}] [expr {max($edge, $far)}] \
+            [expr {max([$box yMin], [$other_box yMin])}] [expr {min([$box yMax], [$other_box yMax])}]]
     }
-    if {$nearest eq ""} continue
-    lassign $nearest gap far bottom top
-    lappend channels [list [expr {min($edge, $far)}] [expr {max($edge, $far)}] $bottom $top]
 }
 
 proc via_touches {sbox layer} {
@@ -66,43 +61,47 @@ proc via_touches {sbox layer} {
     return [expr {[$via getBottomLayer] eq $layer || [$via getTopLayer] eq $layer}]
 }
 
-set doomed {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            foreach channel $channels {
-                lassign $channel left right bottom top
-                if {[$sbox xMin] < $left || [$sbox xMax] > $right || [$sbox yMax] <= $bottom || [$sbox yMin] >= $top} continue
-                if {[$sbox isVia] ? [via_touches $sbox $m5] : [$sbox getTechLayer] eq $m5} {
-                    lappend doomed [list $swire $sbox $bottom $top]
+# A strap beside two channels is cut once for each, so the search repeats on the new pieces.
+set cut 0
+while 1 {
+    set doomed {}
+    foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                foreach channel $channels {
+                    lassign $channel left right bottom top
+                    if {[$sbox xMin] < $left || [$sbox xMax] > $right || [$sbox yMax] <= $bottom || [$sbox yMin] >= $top} continue
+                    if {[$sbox isVia] ? [via_touches $sbox $m5] : [$sbox getTechLayer] eq $m5} {
+                        lappend doomed [list $swire $sbox $bottom $top]
+                    }
+                    break
                 }
-                break
             }
         }
     }
-}
-set cut 0
-foreach entry $doomed {
-    lassign $entry swire sbox bottom top
-    if {[$sbox isVia]} {
+    foreach entry $doomed {
+        lassign $entry swire sbox bottom top
+        if {[$sbox isVia]} {
+            odb::dbSBox_destroy $sbox
+            continue
+        }
+        set pieces {}
+        if {[$sbox yMin] < $bottom} {
+            lappend pieces [list [$sbox yMin] $bottom]
+        }
+        if {[$sbox yMax] > $top} {
+            lappend pieces [list $top [$sbox yMax]]
+        }
+        set x0 [$sbox xMin]
+        set x1 [$sbox xMax]
+        set shape [$sbox getWireShapeType]
         odb::dbSBox_destroy $sbox
-        continue
+        foreach piece $pieces {
+            odb::dbSBox_create $swire $m5 $x0 [lindex $piece 0] $x1 [lindex $piece 1] $shape
+        }
+        incr cut
     }
-    set pieces {}
-    if {[$sbox yMin] < $bottom} {
-        lappend pieces [list [$sbox yMin] $bottom]
-    }
-    if {[$sbox yMax] > $top} {
-        lappend pieces [list $top [$sbox yMax]]
-    }
-    set x0 [$sbox xMin]
-    set x1 [$sbox xMax]
-    set shape [$sbox getWireShapeType]
-    odb::dbSBox_destroy $sbox
-    foreach piece $pieces {
-        odb::dbSBox_create $swire $m5 $x0 [lindex $piece 0] $x1 [lindex $piece 1] $shape
-    }
-    incr cut
+    if {![llength $doomed]} break
 }
 puts "grid: M5 straps cut in $cut places across [llength $channels] pin channels"
 

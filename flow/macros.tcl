@@ -36,6 +36,17 @@ proc snap {x} {
     return [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
 }
 
+# y on the M4 tracks
+# Every macro pin sits on an M4 track of the macro's own LEF, so the macro's y must be a whole number of
+# M4 pitches from the die's origin. Off the tracks, the router found no way into some pins (DRT-0255).
+set m4_pitch 0.048
+proc on_track {y direction} {
+    global m4_pitch
+    set steps [expr {$y / $m4_pitch}]
+    set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : $direction eq "down" ? floor($steps + 1e-6) : round($steps)}]
+    return [format %.3f [expr {$steps * $m4_pitch}]]
+}
+
 # Every macro has its pins on the west edge of its LEF outline. Mirrored about the y axis (FN, MY in
 # odb) they face east.
 set transmit [macros_of fakeram_256x128]
@@ -61,7 +72,7 @@ set east_column_start [expr {$core_right - $port_band - $column}]
 set lane_end $east_column_start
 
 # transmit columns, pins facing the logic
-set transmit_bottom [expr {$core_bottom + ($core_top - $core_bottom - $transmit_height) / 2}]
+set transmit_bottom [on_track [expr {$core_bottom + ($core_top - $core_bottom - $transmit_height) / 2}] nearest]
 place_macro -macro_name [lindex $transmit 0] -orientation MY -exact \
     -location [list [snap $west_column_start] $transmit_bottom]
 place_macro -macro_name [lindex $transmit 1] -orientation R0 -exact \
@@ -71,17 +82,17 @@ place_macro -macro_name [lindex $transmit 1] -orientation R0 -exact \
 set pitch [expr {$west_zone / 3}]
 foreach name $residual index {0 1 2} {
     place_macro -macro_name $name -orientation MY -exact \
-        -location [list [snap [expr {$west_zone_start + $index * $pitch}]] [expr {$core_top - $residual_height}]]
+        -location [list [snap [expr {$west_zone_start + $index * $pitch}]] [on_track [expr {$core_top - $residual_height}] down]]
 }
 set pitch [expr {$west_zone / 2}]
 foreach name [lrange $channel 0 1] index {0 1} {
     place_macro -macro_name $name -orientation MY -exact \
-        -location [list [snap [expr {$west_zone_start + $index * $pitch}]] $core_bottom]
+        -location [list [snap [expr {$west_zone_start + $index * $pitch}]] [on_track $core_bottom up]]
 }
 
 # third channel macro at the east end of the lane zone, against the north edge, pins west
 place_macro -macro_name [lindex $channel 2] -orientation R0 -exact \
-    -location [list [snap [expr {$lane_end - $channel_width}]] [expr {$core_top - $channel_height}]]
+    -location [list [snap [expr {$lane_end - $channel_width}]] [on_track [expr {$core_top - $channel_height}] down]]
 
 foreach name [concat $transmit $residual $channel] {
     [$block findInst $name] setPlacementStatus FIRM

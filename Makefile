@@ -7,7 +7,8 @@ OPENROAD = openroad -exit -no_splash -no_init -threads 8
 SDC_FILES = constraints/flow.sdc constraints/func.sdc
 STAGE_FILES = flow/settings.tcl $(SDC_FILES)
 
-.PHONY: synth scan floorplan place check_floorplan clean
+.PHONY: synth scan floorplan place check_floorplan clean handoff checks signoff
+.PHONY: layout_figures stall_slack scan_shift four_state check_routed
 .PHONY: 1_synth 2_scan 3_floorplan 4_macros 5_grid 6_taps 7_global 8_repair 9_place
 .PHONY: 10_stitch 11_cts 12_groute 13_droute 14_eco 15_final route_global route final
 
@@ -93,6 +94,46 @@ place: 9_place
 route_global: 12_groute
 route: 13_droute
 final: 15_final
+
+# hand-off views, each corner's timing model in a session of its own
+handoff: 15_final
+	$(call stage,handoff.done,$(STAGE_FILES) flow/handoff.tcl flow/handoff_model.tcl constraints/handoff.sdc \
+		scripts/check_handoff.py rtl/precoder_node.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds,$(shell openroad -version),\
+		$(OPENROAD) flow/handoff.tcl && \
+		HANDOFF_CORNER=slow $(OPENROAD) flow/handoff_model.tcl && \
+		HANDOFF_CORNER=fast $(OPENROAD) flow/handoff_model.tcl && \
+		python3 scripts/check_handoff.py $(BUILD_DIR)/handoff && touch $(BUILD_DIR)/handoff.done)
+
+# the project's own checks of the final layout and netlist
+LAYOUT_ENV = LAYOUT_ODB=$(BUILD_DIR)/final.odb LAYOUT_SPEF_SLOW=$(BUILD_DIR)/final.spef LAYOUT_SPEF_FAST=$(BUILD_DIR)/final.spef
+
+layout_figures: 15_final
+	$(LAYOUT_ENV) openroad -exit -no_splash -no_init scripts/layout_figures.tcl
+
+stall_slack: 15_final
+	$(LAYOUT_ENV) openroad -exit -no_splash -no_init scripts/stall_slack.tcl
+
+scan_shift: 15_final
+	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/reports/scan_chains.txt
+
+four_state: 15_final
+	python3 scripts/four_state.py --netlist $(BUILD_DIR)/final.v
+
+check_routed: 15_final
+	CHECK_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+OWN_CHECKS = layout_figures stall_slack scan_shift four_state check_routed
+
+# Every check runs, whatever the others gave, and the target fails if any of them failed.
+checks: 15_final
+	@failed=""; for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/logs/$$check.log 2>&1; then \
+			echo "$$check: pass"; else echo "$$check: FAIL, see $(BUILD_DIR)/logs/$$check.log"; failed="$$failed $$check"; fi; \
+	done; test -z "$$failed"
+
+# the whole sign-off from a clean checkout: flow to GDS, hand-off views, sign-off and the project's checks
+signoff: 15_final handoff
+	signoff run signoff/precoder_node.toml -j 8; status=$$?; $(MAKE) --no-print-directory checks && exit $$status
 
 check_floorplan: 9_place
 	CHECK_ODB=$(BUILD_DIR)/9_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -181,6 +181,98 @@ complete and the counters must read the stray beats sent, or zero after a ``clk`
 the mean spacing of transmit beat 0 over the middle half of the vectors, and the sweep figures count from the
 edge taking ring-in beat 0 to the edge sending the third ring-out beat.
 
+Gate-level simulations
+----------------------
+
+Two simulations run the final netlist (``build/flow/final.v``, or ``--netlist``) in Icarus Verilog with
+four-state values. Each script writes its testbench and cell models under ``build/gatesim`` and exits non-zero
+on any failure, including a missing netlist or report, a compiler warning, a simulator error, an output line
+it cannot parse and a time-out. The kit has Verilog models for RVT cells only, so the LVT and SLVT cells use
+renamed copies of the RVT models. The timing checks are removed, and every flip-flop is given a
+clock-to-output delay of 10 ps. Gates and the clock tree have no delay, so without it a flip-flop on a deep
+clock branch could take the new value of the flip-flop ahead of it. The macros use the models in
+``tb/models``.
+
+The scan shift simulation (``scripts/scan_shift.py``) reads the chain report of the flow
+(``build/flow/reports/scan_chains.txt``, or ``--chains``). The report must list 17 chains on their own
+``scan_in`` and ``scan_out`` bits, 16 in ``clk`` and one in ``pclk``. Its summary must agree with its cell
+list, every scan flip-flop of the netlist must be on exactly one chain, and the netlist must hold no flip-flop
+or latch without scan. The testbench holds ``scan_enable`` high with both clocks at 10 ns. ``rst_n`` and
+``presetn`` are held high, so that the reset pins play no part in the shift, and every other input takes a new
+random value in each cycle. A pseudo-random pattern of twice the longest chain plus 32 cycles is shifted
+through all chains at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - shift
+     - once a chain is full, each ``scan_out`` bit equals the ``scan_in`` bit applied exactly one chain
+       length earlier, inverted where the report marks the chain inverted, and is never unknown
+   * - positions
+     - in each of the last 32 cycles every scan flip-flop holds the bit that its place in the report gives,
+       so the report's order is checked as well as the chain length
+   * - macros
+     - ``ce_in`` and ``we_in`` of every RAM and ``wen_in`` and ``ren_in`` of every register file are low in
+       every cycle
+
+The four-state simulation (``scripts/four_state.py``) starts with every flip-flop and macro unknown. Every
+input is defined and ``scan_enable`` is low, with ``clk`` at 1 ns and ``pclk`` at 10 ns, 3.183 ns off the
+``clk`` grid. Both resets are low from time zero for their minimum lengths (64 ``clk`` and 4 ``pclk`` cycles)
+while the ring-in, channel and ready inputs take random values. After the resets the bench reads ``ID``, loads
+group 0, sends two first sweeps and then their second sweeps, and ends with a refused start, an unmapped read
+and a read of ``TX_COUNT``. Each control output is sampled at every rising edge of its clock and every bit
+must be 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked from
+   * - ``ring_in_ready``, ``channel_ready``, ``ring_out_valid``, ``tx_valid``
+     - the fifth ``clk`` edge after ``rst_n`` falls
+   * - ``pready``
+     - the fifth ``pclk`` edge after ``presetn`` falls
+   * - ``ring_out_first``, ``ring_out_sweep``, ``tx_first``
+     - every ``clk`` edge with ``rst_n`` high
+   * - ``pslverr``, ``prdata``
+     - every ``pclk`` edge with ``presetn`` high
+
+The readies, the valids and ``pready`` are held low in reset, so they are checked during it as well. The flags
+are defined only outside reset. ``ring_out_sweep``, for example, comes from a sideband pipeline without reset
+and is known only once reset has flushed that pipeline. The run also fails if a wait times out or fewer than
+12 ring-out and 4 transmit beats appear, because it would then have checked too little.
+
+Either script, run with ``--faults``, checks itself on bad inputs and passes only if every fault is caught in
+the expected way. The scan shift script uses a report with one chain length raised by one and a report without
+chain 16, which must be refused before simulation. One further simulation combines four faults on chains of
+their own: two neighbouring cells of chain 2 exchanged in the report, one ``SI`` tied low on chain 5, the
+``SI`` nets of two cells two places apart swapped on chain 9, and one ``SI`` driven unknown on chain 13. Each
+of these four chains must fail in the expected check and no other chain may fail. The four-state script runs
+without any reset and must find unknown control outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Run time
+   * - ``python3 scripts/scan_shift.py``
+     - 2 minutes
+   * - ``python3 scripts/scan_shift.py --faults``
+     - 2 minutes
+   * - ``python3 scripts/four_state.py``
+     - 25 s
+   * - ``python3 scripts/four_state.py --faults``
+     - 50 s
+
+These simulations do not check timing, because they run without delays and without SDF. Hold on the scan links
+and the 10 ns shift period are left to static timing analysis. Capture cycles, ATPG patterns and fault
+coverage are not simulated. The data outputs are counted for unknown bits in the beats that their valid
+qualifies but are not judged, and ``scan_out`` in ``func`` is not checked. The cell models follow the kit's
+gate-level functions, which can be pessimistic with unknown values, and the macro models are behavioral. Both
+runs use one fixed seed, which ``--seed`` changes.
+
 Open points
 -----------
 

@@ -13,64 +13,16 @@ foreach corner [dict keys $corners] {
 }
 report_stage_timing 14_eco_before
 
-# where every cell stands and what every net joins, to find what the repair touches
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {
-        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-}
-set locations [dict create]
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [net_pins $net]
-    }
-}
-
 # repair
-# Hold buffers added at global route were legalized up to 36 um away, and the hold checks are settled
-# here on the extracted wires. The fillers make room first and are put back after legalization.
-global_route -start_incremental
+# Hold is settled on the extracted wires, with a margin for the routes that change with the new cells.
+# The fillers make room first and are put back after legalization.
 remove_fillers
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 puts "14_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 detailed_placement
 check_placement -verbose
-
-# reroute what moved or changed
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend touched $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-        lappend touched $net
-    }
-}
-set touched [lsort -unique $touched]
-puts "14_eco: [llength $touched] nets routed again"
-
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file [file join $report_dir 14_eco_overflow.rpt]
 
 set fill_cells {}
 foreach flavour $flavours {
@@ -82,5 +34,17 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# route again
+# Rerouting only the touched nets left 195 nets broken in the router's connectivity check, so every
+# signal wire is removed and the block is routed again from a fresh global route.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
+global_route -congestion_report_file [file join $report_dir 14_eco_overflow.rpt]
 detailed_route -output_drc [file join $report_dir 14_eco_drc.rpt] -verbose 1
 save_checkpoint 14_eco.odb

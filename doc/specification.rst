@@ -461,8 +461,12 @@ outline at RTL freeze.
 The core must be at least 312 rows (84.24 um) tall for the 84 um transmit macros. If the 52% outline were
 lower, the aspect would be kept, the height raised, and the utilization below 52% listed as a miss. At three
 lanes the cell area after scan insertion is 8,643 um^2, which gives a core of 311.85 x 89.10 um (330 rows)
-at 51.8%, so the macros fit (run 2 of the run table). The outline is fixed from this figure at RTL freeze. Macros stand in N, FN, S or
-FS orientation only, since a FinFET process keeps every gate in one direction.
+at 51.8%, so the macros fit (run 2 of the run table). Macros stand in N, FN, S or FS orientation only, since a
+FinFET process keeps every gate in one direction.
+
+The RTL is frozen at the sources of commit 0555c43, which are unchanged since. The outline is therefore fixed
+at 311.85 x 89.10 um of core (314.01 x 91.26 um of die, 27,786 um^2 of core area). A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded with it.
 
 .. list-table::
    :header-rows: 1

@@ -88,8 +88,8 @@ UNMATCHED_CHECK = ! cat $(BUILD_DIR)/logs/7_global.odb.log | grep -E 'STA-(0363|
 	$(call stage,15_fixes.odb,$(STAGE_FILES) flow/fixes.tcl flow/extract.tcl $(BUILD_DIR)/14_eco.odb,,$(OPENROAD) flow/fixes.tcl)
 
 16_final: 15_fixes
-	$(call stage,final.odb,$(STAGE_FILES) flow/final.tcl flow/gds.sh $(BUILD_DIR)/15_fixes.odb,$(shell klayout -v),\
-		$(OPENROAD) flow/final.tcl && flow/gds.sh)
+	$(call stage,final.odb,$(STAGE_FILES) flow/final.tcl flow/gds.sh flow/final_views.tcl $(BUILD_DIR)/15_fixes.odb,$(shell klayout -v),\
+		$(OPENROAD) flow/final.tcl && flow/gds.sh && QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/final_views.tcl)
 
 synth: 1_synth
 scan: 2_scan

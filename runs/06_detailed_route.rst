@@ -52,6 +52,6 @@ instead of extracted in the session, then routed 1,332 nets to 0 violations with
 at +2.4 ps at FF and WNS +25.2 ps at SS. Its first run as the ``15_fixes`` stage, which extracted in its own
 session, broke 5,871 nets, and that showed the cause: extraction drops the router's patches from the database
 that it runs on, which 'signoff help layout' also warns of. The stage now extracts in a separate session and
-reads the SPEF (run 9).
+reads the SPEF (runs 9 and 10).
 
 Not checked here: the incremental round's slack was read from the flow's own extraction, not from sign-off.

@@ -49,7 +49,7 @@ nets whose far registers hang on long wires, the worst a pclk leaf that drives 1
 ps of wire delay and 259 ps of slew at SS into ``registers.discard_copy[4]_reg``. The two late port registers
 are behind the egress gate, after a chain of three branch delays that were sized on placement estimates. The
 data slew misses are long nets to the residual buffer and channel macros' write registers. The scan chains end
-on their ports straight from a flip-flop. The ``15_fixes`` stage (run 9) adds a buffer at each ``scan_out``,
+on their ports straight from a flip-flop. The ``15_fixes`` stage (runs 9 and 10) adds a buffer at each ``scan_out``,
 removes the branch delay ahead of each leaf that is more than 40 ps late, moves the far registers of every leaf
 with more than 50 ps of slew at SS to a buffer of their own, repairs slew and hold on the extracted wires and
 routes the touched nets again.

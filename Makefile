@@ -10,7 +10,7 @@ STAGE_FILES = flow/settings.tcl $(SDC_FILES)
 .PHONY: synth scan floorplan place check_floorplan clean handoff checks signoff
 .PHONY: layout_figures stall_slack scan_shift four_state check_routed
 .PHONY: 1_synth 2_scan 3_floorplan 4_macros 5_grid 6_taps 7_global 8_repair 9_place
-.PHONY: 10_stitch 11_cts 12_groute 13_droute 14_eco 15_fixes 16_final route_global route final
+.PHONY: 10_stitch 11_cts 12_groute 13_droute 14_eco 15_fixes 16_hold 17_final route_global route final
 
 # stages
 # A stage reruns when the hash of its inputs differs from the one kept beside its checkpoint. File dates
@@ -87,8 +87,12 @@ UNMATCHED_CHECK = ! cat $(BUILD_DIR)/logs/7_global.odb.log | grep -E 'STA-(0363|
 15_fixes: 14_eco
 	$(call stage,15_fixes.odb,$(STAGE_FILES) flow/fixes.tcl flow/extract.tcl $(BUILD_DIR)/14_eco.odb,,$(OPENROAD) flow/fixes.tcl)
 
-16_final: 15_fixes
-	$(call stage,final.odb,$(STAGE_FILES) flow/final.tcl flow/gds.sh flow/final_views.tcl $(BUILD_DIR)/15_fixes.odb,$(shell klayout -v),\
+# hold and slew once more, since hold moves again when the touched nets are routed
+16_hold: 15_fixes
+	$(call stage,16_hold.odb,$(STAGE_FILES) flow/hold.tcl flow/extract.tcl $(BUILD_DIR)/15_fixes.odb,,$(OPENROAD) flow/hold.tcl)
+
+17_final: 16_hold
+	$(call stage,final.odb,$(STAGE_FILES) flow/final.tcl flow/gds.sh flow/final_views.tcl $(BUILD_DIR)/16_hold.odb,$(shell klayout -v),\
 		$(OPENROAD) flow/final.tcl && flow/gds.sh && QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/final_views.tcl)
 
 synth: 1_synth
@@ -97,10 +101,10 @@ floorplan: 6_taps
 place: 9_place
 route_global: 12_groute
 route: 13_droute
-final: 16_final
+final: 17_final
 
 # hand-off views, each corner's timing model in a session of its own
-handoff: 16_final
+handoff: 17_final
 	$(call stage,handoff.done,$(STAGE_FILES) flow/handoff.tcl flow/handoff_model.tcl constraints/handoff.sdc \
 		scripts/check_handoff.py rtl/precoder_node.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds,$(shell openroad -version),\
 		$(OPENROAD) flow/handoff.tcl && \
@@ -111,32 +115,32 @@ handoff: 16_final
 # the project's own checks of the final layout and netlist
 LAYOUT_ENV = LAYOUT_ODB=$(BUILD_DIR)/final.odb LAYOUT_SPEF_SLOW=$(BUILD_DIR)/final.spef LAYOUT_SPEF_FAST=$(BUILD_DIR)/final.spef
 
-layout_figures: 16_final
+layout_figures: 17_final
 	$(LAYOUT_ENV) openroad -exit -no_splash -no_init scripts/layout_figures.tcl
 
-stall_slack: 16_final
+stall_slack: 17_final
 	$(LAYOUT_ENV) openroad -exit -no_splash -no_init scripts/stall_slack.tcl
 
-scan_shift: 16_final
+scan_shift: 17_final
 	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/reports/scan_chains.txt
 
-four_state: 16_final
+four_state: 17_final
 	python3 scripts/four_state.py --netlist $(BUILD_DIR)/final.v
 
-check_routed: 16_final
+check_routed: 17_final
 	CHECK_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 OWN_CHECKS = layout_figures stall_slack scan_shift four_state check_routed
 
 # Every check runs, whatever the others gave, and the target fails if any of them failed.
-checks: 16_final
+checks: 17_final
 	@failed=""; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/logs/$$check.log 2>&1; then \
 			echo "$$check: pass"; else echo "$$check: FAIL, see $(BUILD_DIR)/logs/$$check.log"; failed="$$failed $$check"; fi; \
 	done; test -z "$$failed"
 
 # the whole sign-off from a clean checkout: flow to GDS, hand-off views, sign-off and the project's checks
-signoff: 16_final handoff
+signoff: 17_final handoff
 	signoff run signoff/precoder_node.toml -j 8; status=$$?; $(MAKE) --no-print-directory checks && exit $$status
 
 check_floorplan: 9_place

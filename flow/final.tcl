@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-open_checkpoint 15_fixes.odb
+open_checkpoint 16_hold.odb
 
 # outputs
 # The database and DEF are written ahead of extraction, which drops the router's patches.
@@ -16,9 +16,9 @@ write_spef [file join $build_dir final.spef]
 foreach corner [dict keys $corners] {
     read_spef -corner $corner [file join $build_dir final.spef]
 }
-report_stage_timing 16_final
+report_stage_timing 17_final
 
-set report [open [file join $report_dir 16_final_area.txt] w]
+set report [open [file join $report_dir 17_final_area.txt] w]
 puts $report "[llength [[ord::get_db_block] getInsts]] instances"
 close $report
-report_design_area >> [file join $report_dir 16_final_area.txt]
+report_design_area >> [file join $report_dir 17_final_area.txt]

@@ -60,6 +60,10 @@ foreach bterm [$block getBTerms] {
     set x [expr {min($x * $dbu, [$core xMax] - 2000) / double($dbu)}]
     set y [expr {[$box yMin] / double($dbu)}]
     set name [string map {[ _ ] {}} [$bterm getName]]
+    # the inner net keeps the port's name otherwise, which aliases it to the port in the netlist
+    if {[$net getName] eq [$bterm getName]} {
+        $net rename ${name}_inner
+    }
     $bterm disconnect
     set output_net [add_buffer BUFx4_ASAP7_75t_R ${name}_buffer $x $y $net]
     $bterm connect $output_net

@@ -1,7 +1,7 @@
 Trunk, lane order and held clock nets
 =====================================
 
-Three trials ran on a branch of their own beside the main flow, in ``build/flow_v2``, from the same
+Three trials ran on a branch of their own beside the main flow, which was not landed, from the same
 synthesized netlist. None was taken into the main flow, and the trunk along the lane zone and the lane order
 stay open.
 

@@ -68,3 +68,43 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 
      - 
      - ``05_skew.rst``
+   * - 6
+     - f930151
+     - detailed route, ECO with full reroute (flow's own extraction)
+     - +25.3
+     - 0
+     - -15.1
+     - 0
+     - 0 router
+     - 10,173
+     - ``06_detailed_route.rst``
+   * - 7
+     - 7bf3edb
+     - whole sign-off of run 6's database
+     - +25.3
+     - 0
+     - -15.1
+     - 0
+     - 0 (DRC), 0 router
+     - 10,173
+     - ``07_first_signoff.rst``
+   * - 8
+     - trial branch, not landed
+     - trials: lane seeds, trunk, held clock nets
+     - +43.2
+     - 0
+     - -145.9
+     - 
+     - 
+     - 
+     - ``08_trunk_and_lane_trials.rst``
+   * - 9
+     - 817021d
+     - fixes stage with clock changes
+     - -39.1
+     - -88.0
+     - -70.3
+     - 
+     - 0 router
+     - 
+     - ``09_signoff_fixes.rst``

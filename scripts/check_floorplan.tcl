@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -112,7 +112,8 @@ foreach inst [$block getInsts] {
     set middle [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
     set west_pins [llength [lmap x $pin_x {expr {$x < $middle ? 1 : [continue]}}]]
     set edge [expr {$west_pins == [llength $pin_x] ? "west" : $west_pins == 0 ? "east" : "mixed"}]
-    set side [expr {abs($top - $core_top) < 0.01 ? "north" : abs($bottom - $core_bottom) < 0.01 ? "south" : "any"}]
+    # A macro against an edge stands within one M4 pitch of it, since it sits on the M4 tracks.
+    set side [expr {abs($top - $core_top) < 0.048 ? "north" : abs($bottom - $core_bottom) < 0.048 ? "south" : "any"}]
     dict lappend found [$master getName] [list [zone_of $left $right] $side $edge $name]
     if {[$master getName] eq "fakeregfile_128x64"} {
         set residual_bottom [expr {min($residual_bottom, $bottom)}]
@@ -226,11 +227,14 @@ foreach net [$block getNets] {
             }
         }
     }
+    # the decoder's opcodes 0 to 3 start a path on a layer, and 12 ends the wire
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-                miss "[$net getName] is routed on [[$shape getTechLayer] getName]"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != 12} {
+            if {$opcode <= 3 && [[$decoder getLayer] getRoutingLevel] > $top_routing} {
+                miss "[$net getName] is routed on [[$decoder getLayer] getName]"
                 break
             }
         }

@@ -41,10 +41,10 @@ global_route -start_incremental
 remove_fillers
 
 # slew, capacitance and hold on the extracted wires
-# A second round after the fixes stage, since hold moved by up to 30 ps there when the touched nets were
-# routed, so the margin is 20 ps.
+# A second round after the fixes stage, where hold moved again when the touched nets were routed. A margin
+# of 20 ps asked for 8,691 buffers and overflowed the incremental global route (GRT-0232), so it is 5 ps.
 repair_design
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

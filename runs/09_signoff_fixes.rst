@@ -25,5 +25,20 @@ Second version
 --------------
 
 The clock changes were taken out, so the stage buffers ``scan_out``, repairs slew and hold on the extracted
-wires and reroutes. Clock pin slew and the two late port registers stay open, with the cause given in run 7.
-The figures of this version and of its sign-off run are in the run table.
+wires and reroutes (1,804 nets, 0 violations). Run 10 gave WNS +28.6 ps at SS and hold -19.7 ps at FF, the
+misses now on scan links into ``ports.tx_count``, whose leaf is the latest in the tree. Sign-off's electrical
+check passed, with no slew miss and every port buffered, but two of the ``scan_out`` nets had kept their
+port's name once the port moved to the buffer. The netlist then aliased the inner net to the port::
+
+    OPEN  structure    fail loop: 2 combinational loops not listed ...: (scan_out_6_buffer), (scan_out_7_buffer)
+    OPEN  equiv        fail registers: 1 of 12131 registers' next states differ from the synthesised netlist
+
+and the gate-level bench failed on the final netlist.
+
+Third version
+-------------
+
+The stage renames such an inner net before the port moves, and a second stage (``16_hold``) repeats the
+slew and hold repair with a 20 ps margin, because hold moved by up to 30 ps when the touched nets were routed.
+Clock pin slew and the two late port registers stay open, with the cause given in run 7. Its figures and
+sign-off run are run 11 in the run table.

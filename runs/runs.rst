@@ -108,3 +108,23 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0 router
      - 
      - ``09_signoff_fixes.rst``
+   * - 10
+     - 982bc71
+     - fixes without clock changes; whole sign-off
+     - +28.6
+     - 0
+     - -19.7
+     - 0
+     - 0 router
+     - 
+     - ``09_signoff_fixes.rst``
+   * - 11
+     - 6090feb
+     - hold round, final database; whole sign-off
+     - +28.6
+     - 0
+     - +5.4
+     - 0
+     - 0 (DRC), 0 router
+     - 10,205
+     - ``10_final_signoff.rst``

@@ -8,41 +8,54 @@ the step to the antenna's transmit sample and subtracts step times column from t
 forwards. After a vector's second sweep the samples go to the IFFT. Three user lanes process one vector every
 64 cycles (15.6 M vectors/s against 11.5 M needed).
 
-![placed layout](runs/placed.png)
+The design is **not signed off**. The block is routed to GDS and the whole sign-off has run on it in both modes
+at every corner (run 11 of the run table, commit 6090feb). The result is SIGNOFF OPEN (28 checks passed, `clocks` open), with the misses that
+`signoff/pending` lists: clock pin slew of 250.6 ps at TT on 92 pins against 60, two port registers 54.1 ps after the mean against 50, skew within `clk` of 136.0 ps against 80, the merged ready copies and the current map for integration. The clock trunk along the lane zone and the lane order of the floorplan are
+not built.
 
-The design is **not signed off**. The flow reaches global routing, where timing is not yet closed;
-detailed routing, GDS, hand-off views and the whole sign-off run are still open (`signoff/pending`).
+![routed layout](runs/routed.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Clock `clk` at SS, setup | 1.0 GHz, WNS >= 0 | +155.8 ps placed with ideal clocks; +0.3 ps after the tree; -19.4 ps (TNS -74.8 ps) after global route | daba87b, run 2; 9b76d2e, run 5 | open |
-| Hold at FF | >= 0 with 8 ps | +7.7 ps placed; +1.3 ps after the tree; -61.5 ps after global route, no repair there yet | daba87b, run 2; 9b76d2e, run 5 | open |
-| Sustained throughput | <= 86.9 cycles a vector | 64 cycles (`bench_vector_cycles`) | 0555c43, bench `test=workload` | met in RTL simulation |
-| Sweep through an idle node | <= 160 cycles | 144 cycles (`bench_sweep_cycles`) | 0555c43, bench `test=idle_sweep` | met in RTL simulation |
-| Residual loop | <= 18 cycles | 16 cycles, held by an RTL assertion | 0555c43, every bench run | met in RTL simulation |
-| Randomized readies, bit-exact, no vector lost | pass | pass | 0555c43, bench `test=random_ready` | met in RTL simulation |
-| Size | about 50,000 cells, at most 100,000 | 52,870 cells at 3 lanes (61,781 at 4) | 0555c43, run 1 | met at synthesis |
-| Utilization | 52% | 51.8% at the floorplan, outline 311.85 x 89.10 um core | daba87b, run 2 | met at placement |
-| Skew within `clk` | <= 80 ps | 44.2 ps at SS, 45.8 ps at FF over the register clock pins, after the tree | 9b76d2e, run 5 | met after the tree; open until sign-off measures it |
-| SLVT share | <= 35% of cells | 15.4% at synthesis | 0555c43, run 1 | open on the final layout |
-| Signal layers | M1 to M7 | M2 to M7 in global route, no overflow | 9b76d2e, run 5 | open: no detailed routing |
-| Static IR drop | <= 3% per rail | not measured | | open |
-| Coverage | 90% lines and branches | lines 100%, branches 99.2% | 294d065, `.ci/run` in a fresh clone | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 294d065, `.ci/run` in a fresh clone | met |
-| DRC, LVS | clean | not run | | open: no GDS |
+| Clock `clk` at SS, setup | 1.0 GHz, WNS >= 0 | +28.6 ps (TT +211.1, FF +281.6); shift mode +664.0 ps | 6090feb, run 11 | met |
+| Hold, every corner | >= 0 with 8 ps uncertainty | SS +11.3, TT +10.6, FF +5.4 ps | 6090feb, run 11 | met |
+| Sustained throughput | <= 86.9 cycles a vector | 64 cycles (`bench_vector_cycles`) | 6090feb, run 11 | met in RTL simulation |
+| Sweep through an idle node | <= 160 cycles | 144 cycles (`bench_sweep_cycles`) | 6090feb, run 11 | met in RTL simulation |
+| Residual loop | <= 18 cycles | 16 cycles, held by an RTL assertion | 6090feb, every bench run | met in RTL simulation |
+| Bench on the final netlist | pass from three random starts and all ones | pass, 12 runs from four starts on the synthesized and the final netlist | 6090feb, run 11 | met |
+| Equivalence, final to synthesized | proved | proved, with every register's clock, edge and reset | 6090feb, run 11 | met |
+| Size | about 50,000 cells, at most 100,000 | 52,870 cells at synthesis (3 lanes) | 0555c43, run 1 | met |
+| Utilization | 52% | 51.8% of the core after scan insertion, core 311.85 x 89.10 um; 57.8% of cells, taps and macros when routed | daba87b, run 2; 6090feb, run 11 | met |
+| Skew within `clk` | <= 80 ps | 136.0 ps at SS, 128.8 ps at FF over the register clock pins (own script) | 6090feb, run 11 | **open** |
+| Clock pin slew | <= 60 ps at TT | 250.6 ps at TT, 92 of 12,131 pins over | 6090feb, run 11 | **open** |
+| Port registers' clock arrival | within 50 ps of the mean | 54.1 ps at SS, 2 of 525 port registers over | 6090feb, run 11 | **open** |
+| SLVT share | <= 35% of cells | 10.5% of logic cells (own script) | 6090feb, run 11 | met |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 466,443 um of wire | 6090feb, run 11 | met |
+| Static IR drop | <= 3% per rail | 2.50% (17.5 mV), fed at the chip's M8 crossings | 6090feb, run 11 | met |
+| Power | reported | 100.0 mW on the workload at TT, of which 66.7 mW in the macros' estimates | 6090feb, run 11 | estimate |
+| DRC, LVS | clean | DRC 0 markers beyond the stock classes, LVS clean (opens, shorts, ports, wells) | 6090feb, run 11 | met |
+| Coverage | 90% lines and branches | lines 100%, branches 99.2% | 6090feb, run 11 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 6090feb, run 11 | met |
+| Scan shift through every chain | pass | 17 chains, no mismatch, macro enables low | 6090feb, `make checks` | met |
+| Four-state reset simulation | no control output unknown | no unknown control output after reset | 6090feb, `make checks` | met |
+| Stall and broadcast slack | >= 0 without exceptions | worst setup +141.1 ps into the clock-gate enables, worst hold +10.3 ps, no exception on the paths | 6090feb, `make checks` | met |
+| Hand-off views | LEF, Liberty SS and FF, SPEF, SDC, GDS | all views written, each corner's Liberty in its own session, check passes; no current map yet | 6090feb, `make handoff` | met, current map open |
 
-Figures from the bench and sign-off's function checks come from `signoff run signoff/precoder_node.toml
---only lock,design,bench,coverage,mutants`. Flow figures come from `make place`, and `runs/runs.rst` keeps
-each run with its record. Figures that rest on the macros' typical-only timing views are estimates.
+Figures come from `signoff run signoff/precoder_node.toml` on the database that `make final` builds, and from
+`make checks` and `make handoff` on the same database. `runs/runs.rst` keeps each run with its record. Figures
+that rest on the macros' typical-only timing views (macro paths, macro power) are estimates.
+
+The RTL is frozen at the sources of commit 0555c43 (see the specification's floorplan section). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Building and testing
 
 The project needs these installed tools: `signoff` (the machine's sign-off command, which judges every
-result), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Python 3 with pytest, and the ASAP7
-platform of the installed OpenROAD flow scripts (`$FLOW_HOME/platforms/asap7`), whose views are read where
-they lie.
+result), Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Icarus Verilog, Verilator, Python 3 with
+pytest, and the ASAP7 platform of the installed OpenROAD flow scripts (`$FLOW_HOME/platforms/asap7`), whose
+views are read where they lie.
 
 The test command, which CI runs, is:
 
@@ -50,16 +63,20 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, sign-off of the lock, design, bench, coverage and mutants, the flow
 through detailed placement (whose global stage stops on an unconnected supply pin, an unconstrained endpoint
-or a constraint that matches nothing), early sign-off on the placed database and the floorplan check.
+or a constraint that matches nothing), early sign-off on the placed database and the floorplan check. It
+passed in a fresh clone with an empty HOME at commit a710bde ("ci: 5 passed, 0 failed", 26 minutes on five
+cores).
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis to detailed placement in `build/flow/` (about 8 minutes on 8 threads) |
-| `make route_global` | scan stitching, clock tree and global route after placement (about 6 minutes) |
-| `make synth LANES=4 BUILD_DIR=build/flow_lanes4` | synthesis at the other lane count |
+| `make route_global` | scan stitching, clock tree and global route with repair (about 12 minutes) |
+| `make final` | detailed route, the ECO, fixes and hold stages, `final.odb`, `final.gds`, SPEF and the routed picture (about 80 minutes) |
+| `make handoff` | LEF abstract, Liberty at SS and FF (one session each), SPEF, SDC and GDS in `build/flow/handoff/`, with their check |
+| `make checks` | the project's own checks of the final layout and netlist: layout figures, stall slack, scan shift, four-state simulation and the floorplan check |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off and `make checks` |
 | `make check_floorplan` | floorplan, pin and scan check of the placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
-| `signoff run signoff/precoder_node.toml` | the whole sign-off |
 
 `build/` is best made a link to a folder outside the checkout. A stage reruns only when the content of its
 inputs changes.
@@ -68,13 +85,13 @@ inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
 | `rtl/` | Verilog of the node, one module per file |
 | `tb/` | self-checking bench and the macro models |
 | `model/` | bit-exact reference model and case generator |
 | `tests/cases/` | generated bench stimulus and expected outputs |
-| `constraints/` | SDC for the `func` and `shift` modes, and the flow's own |
-| `flow/` | one Yosys or OpenROAD script per stage, and the pin order |
-| `scripts/` | floorplan and scan check |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | run table, run records and the layout picture |
+| `constraints/` | SDC for the `func` and `shift` modes, the flow's own and the hand-off models' |
+| `flow/` | one Yosys, OpenROAD or KLayout script per stage, the pin order and the hand-off views |
+| `scripts/` | floorplan and scan check, layout figures, stall slack, scan shift and four-state simulations, hand-off check, IR feed points |
+| `signoff/` | sign-off configuration, locked limits, generated IR feed points and the pending list |
+| `runs/` | run table, run records, the sign-off figures and the layout pictures |

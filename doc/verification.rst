@@ -313,5 +313,6 @@ These are known gaps of the verification as it stands. Each is still open.
   domain arrives three edges after ready rises, not at the first edge after the reset ends.
 * The crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the APB block
   alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request.
-* Gate-level simulation, the scan shift simulation through every chain and the four-state simulation of the
-  final netlist have not been run, because the flow ends at placement and the chains are not stitched.
+* The gate-level bench, the scan shift simulation and the four-state simulation pass on the final netlist of
+  run 11. They run without delays, so hold on the scan links and the shift period rest on static timing
+  alone, and no capture cycle or ATPG pattern is simulated.

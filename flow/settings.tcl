@@ -56,6 +56,39 @@ set tap_cell TAPCELL_ASAP7_75t_$primary
 set tie_high [list TIEHIx1_ASAP7_75t_$primary H]
 set tie_low [list TIELOx1_ASAP7_75t_$primary L]
 
+# outline fixed at RTL freeze
+# The specification derives it once from the cell area after scan insertion and the macro area at 52%
+# utilization, 1:3.5, so that later changes in cell count cannot move it.
+set core_rows 330
+set core_columns [expr {$core_rows * 35 / 2}]
+set core_margin 1.080
+
+# sections of the strip, west to east
+# The lane zone starts 64.7 um into the core, at the east edge of the west macros (port band, west
+# transmit column, west macro zone), and ends 28 um before the core's east edge (east transmit column and
+# port band). Each lane takes a third of it. The west section holds everything west of the lane zone, and
+# lane 2's section runs on to the east edge.
+set lane_zone_start 64.7
+set lane_zone_end_margin 28.0
+proc section_edges {} {
+    global lane_zone_start lane_zone_end_margin
+    set core [[ord::get_db_block] getCoreArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set left [expr {double([$core xMin]) / $dbu}]
+    set right [expr {double([$core xMax]) / $dbu}]
+    set start [expr {$left + $lane_zone_start}]
+    set third [expr {($right - $lane_zone_end_margin - $start) / 3.0}]
+    return [list $left $start [expr {$start + $third}] [expr {$start + 2 * $third}] $right]
+}
+proc section_of {x edges} {
+    for {set index 1} {$index < [llength $edges] - 1} {incr index} {
+        if {$x < [lindex $edges $index]} {
+            return [expr {$index - 1}]
+        }
+    }
+    return [expr {[llength $edges] - 2}]
+}
+
 # rows stop this far from a macro, and shorter row pieces are dropped
 set macro_halo {1.08 0.54}
 set row_min_width 3.0
@@ -124,3 +157,5 @@ proc report_stage_timing {stage} {
     }
     unset_case_analysis [get_ports scan_enable]
 }
+
+source [file join [file dirname [info script]] clock_arrival.tcl]

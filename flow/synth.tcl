@@ -25,6 +25,13 @@ hierarchy -check -top $design
 setattr -mod -set keep_hierarchy 1 $design/c:* %M A:blackbox %d
 flatten
 
+# ready and freeze copies, one for each section
+# The copies share their inputs, so synthesis would fold each set into one register. They are split into
+# single-bit registers here and kept.
+set copies "$design/w:ring_ready_copy $design/w:tx_ready_copy %u $design/w:freeze_copy %u %ci1:+\[Q\]"
+techmap {*}$copies $design/t:*dff* %i
+setattr -set keep 1 {*}$copies
+
 # generic synthesis without the stock adder map or the generic abc pass
 synth -top $design -run :fine
 synth -top $design -run fine:check -noabc \

@@ -37,12 +37,16 @@ foreach name {floorplan_cell_area floorplan_macro_area} {
     set $name [$property getValue]
 }
 set used [expr {$floorplan_cell_area + $floorplan_macro_area}]
-set rows [expr {int(ceil(sqrt($used / 0.52 / 3.5) / $row_height))}]
-set rows [expr {max(312, $rows + $rows % 2)}]
-set height [expr {$rows * $row_height}]
-set width [expr {$rows * 35 / 2 * $site_width}]
+set height [expr {$core_rows * $row_height}]
+set width [expr {$core_columns * $site_width}]
 if {abs($core_height - $height) > 0.001 || abs($core_width - $width) > 0.001} {
-    miss [format "core is %.3f x %.3f um, the floorplan derives %.3f x %.3f um" $core_width $core_height $width $height]
+    miss [format "core is %.3f x %.3f um, the fixed outline is %.3f x %.3f um" $core_width $core_height $width $height]
+}
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {abs($die_width - $width - 2 * $core_margin) > 0.001 || abs($die_height - $height - 2 * $core_margin) > 0.001} {
+    miss [format "die is %.3f x %.3f um, the fixed outline is %.3f x %.3f um" $die_width $die_height \
+        [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
 if {$utilization > 0.52 + 1e-6} {

@@ -6,11 +6,13 @@ export LANES BUILD_DIR RTL_FILES
 OPENROAD = openroad -exit -no_splash -no_init -threads 8
 SDC_FILES = constraints/flow.sdc constraints/func.sdc
 STAGE_FILES = flow/settings.tcl $(SDC_FILES)
+# clock arrival and branch balance procedures, used from the clock tree on
+CLOCK_FILES = flow/clock_arrival.tcl
 
-.PHONY: synth scan floorplan place check_floorplan clean handoff checks signoff
+.PHONY: synth scan floorplan place check_floorplan clean handoff handoff_views checks signoff
 .PHONY: layout_figures stall_slack scan_shift four_state check_routed
 .PHONY: 1_synth 2_scan 3_floorplan 4_macros 5_grid 6_taps 7_global 8_repair 9_place
-.PHONY: 10_stitch 11_cts 12_groute 13_droute 14_eco 15_fixes 16_hold 17_final route_global route final
+.PHONY: 10_cts 11_stitch 12_groute 13_droute 14_eco 15_fixes 16_hold 17_final route_global route final
 
 # stages
 # A stage reruns when the hash of its inputs differs from the one kept beside its checkpoint. File dates
@@ -68,20 +70,21 @@ UNMATCHED_CHECK = ! cat $(BUILD_DIR)/logs/7_global.odb.log | grep -E 'STA-(0363|
 	$(call stage,9_place.odb,$(STAGE_FILES) flow/place.tcl flow/place_views.tcl $(BUILD_DIR)/8_repair.odb,,\
 		$(OPENROAD) flow/place.tcl && QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/place_views.tcl)
 
-10_stitch: 9_place
-	$(call stage,10_stitch.odb,$(STAGE_FILES) flow/stitch.tcl $(BUILD_DIR)/9_place.odb,,$(OPENROAD) flow/stitch.tcl)
+# clock tree first, so that the chains can follow its leaves
+10_cts: 9_place
+	$(call stage,10_cts.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/cts.tcl $(BUILD_DIR)/9_place.odb,,$(OPENROAD) flow/cts.tcl)
 
-11_cts: 10_stitch
-	$(call stage,11_cts.odb,$(STAGE_FILES) flow/cts.tcl $(BUILD_DIR)/10_stitch.odb,,$(OPENROAD) flow/cts.tcl)
+11_stitch: 10_cts
+	$(call stage,11_stitch.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/stitch.tcl $(BUILD_DIR)/10_cts.odb,,$(OPENROAD) flow/stitch.tcl)
 
-12_groute: 11_cts
-	$(call stage,12_groute.odb,$(STAGE_FILES) flow/groute.tcl $(BUILD_DIR)/11_cts.odb,,$(OPENROAD) flow/groute.tcl)
+12_groute: 11_stitch
+	$(call stage,12_groute.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/groute.tcl $(BUILD_DIR)/11_stitch.odb,,$(OPENROAD) flow/groute.tcl)
 
 13_droute: 12_groute
 	$(call stage,13_droute.odb,$(STAGE_FILES) flow/droute.tcl $(BUILD_DIR)/12_groute.odb,,$(OPENROAD) flow/droute.tcl)
 
 14_eco: 13_droute
-	$(call stage,14_eco.odb,$(STAGE_FILES) flow/eco.tcl $(BUILD_DIR)/13_droute.odb,,$(OPENROAD) flow/eco.tcl)
+	$(call stage,14_eco.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/eco.tcl $(BUILD_DIR)/13_droute.odb,,$(OPENROAD) flow/eco.tcl)
 
 # sign-off fixes on the routed database: scan out buffers, late leaves, clock pin slew, data slew and hold
 15_fixes: 14_eco
@@ -103,14 +106,26 @@ route_global: 12_groute
 route: 13_droute
 final: 17_final
 
-# hand-off views, each corner's timing model in a session of its own
+# hand-off views, each corner's timing model in a session of its own, and the current map from the
+# workload's activity
+HANDOFF_FILES = flow/handoff.tcl flow/handoff_model.tcl flow/pin_order.tcl constraints/handoff.sdc \
+	scripts/workload_saif.py scripts/current_map.tcl scripts/check_handoff.py signoff/power_sources.toml \
+	signoff/precoder_node.limits.toml design.json tb/precoder_node_tb.sv $(wildcard tb/models/*.v) \
+	$(wildcard tests/cases/workload/*) rtl/precoder_node.v
+
 handoff: 17_final
-	$(call stage,handoff.done,$(STAGE_FILES) flow/handoff.tcl flow/handoff_model.tcl constraints/handoff.sdc \
-		scripts/check_handoff.py rtl/precoder_node.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds,$(shell openroad -version),\
+	$(call stage,handoff.done,$(STAGE_FILES) $(HANDOFF_FILES) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds,\
+		$(shell openroad -version) $(shell verilator --version) $(shell yosys -V),\
 		$(OPENROAD) flow/handoff.tcl && \
 		HANDOFF_CORNER=slow $(OPENROAD) flow/handoff_model.tcl && \
 		HANDOFF_CORNER=fast $(OPENROAD) flow/handoff_model.tcl && \
+		python3 scripts/workload_saif.py $(BUILD_DIR)/handoff/precoder_node.v $(BUILD_DIR)/handoff/work/workload.saif && \
+		$(OPENROAD) scripts/current_map.tcl && \
 		python3 scripts/check_handoff.py $(BUILD_DIR)/handoff && touch $(BUILD_DIR)/handoff.done)
+
+# renews the committed views from the last hand-off build
+handoff_views: handoff
+	cp $(addprefix $(BUILD_DIR)/handoff/,precoder_node.lef precoder_node_SS.lib precoder_node_FF.lib precoder_node_pins.txt) handoff/
 
 # the project's own checks of the final layout and netlist
 LAYOUT_ENV = LAYOUT_ODB=$(BUILD_DIR)/final.odb LAYOUT_SPEF_SLOW=$(BUILD_DIR)/final.spef LAYOUT_SPEF_FAST=$(BUILD_DIR)/final.spef

@@ -121,3 +121,105 @@ and the test or run that covers it. Bench runs are those of the verification pla
      - ``tx_index`` carries the vector's index on both transmit beats, and the ring head issues indices in
        subcarrier order, so the IFFT can detect a gap.
      - every run that checks transmit beats, which compare ``tx_index``
+
+Sections and clock structure
+----------------------------
+
+The change to four clock sections, cloned clock gates, a clock trunk and kept ready copies was reviewed
+again before it was built. The review worked it through a trial on the seeded placement, with arrivals on
+placement parasitics before any correction and the routed figures of run 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The trunk balances, with its four taps at 167.5 to 176.2 ps at SS, but the register arrivals below
+       it run from 230 to 435 ps at SS (204 ps, and 118 ps at FF) against the 80 ps limit. The early end
+       is the 802 ungated registers, which reach their tap through the tap's own tree with no gate stage.
+       The 18 ready and freeze copies arrive at 237 ps and the 329 ungated registers of S0 at 295 to
+       307 ps. The lane, scaler and egress registers sit 110 to 155 ps below their gate's clock pin (ICG
+       and subtree), up to 435 ps behind ``ports.egress_gate``. Against the 366 ps mean the ungated
+       registers of the west port band are 59 to 71 ps early and the registers behind
+       ``ports.egress_gate`` (``ports.tx_count`` among them) 51 to 69 ps late, so the 50 ps port register
+       check fails at both edges too. Load, wire length and layer cannot add 60 to 130 ps to a branch of
+       one to 25 registers, and extra levels on such a branch are the delay chain that the plan excludes.
+     - high
+     - Each branch more than 8 ps before the latest one gets one to four graded delay cells (HB1 to HB4 and
+       BUFx2) ahead of its clock gate or leaf buffer, sized from measured arrivals in three passes, and
+       each leaf buffer more than 8 ps early one more. The branches are measured again on global-route
+       parasitics.
+     - clock-tree stage report (register spread at SS, run 12) and ``scripts/layout_figures.tcl`` on the
+       extracted routed design
+
+   * - C2
+     - The seeds do not hold the sections. Lane 0 lands at 75 to 176 um against 69 to 141 um, 90% of the
+       scaler within 134 to 273 um against 141 to 213 um, and 825 um\ :sup:`2` of residual buffer logic
+       in S1, because S0 has only 913 um\ :sup:`2` of rows. So 52 of the 119 clock gates straddle a border
+       and cloning adds 57 gates, 38 of them with fewer than 20 registers and 7 with one to three. Of
+       these, 28 split residual buffer entry gates at the 141 um border. The one register that
+       ``buffer.places[61].entry_gate`` leaves in S2 arrives 48.5 ps before the 13 on its parent (288.6
+       against 337.1 ps at SS), and the four parts of ``ports.egress_gate`` spread from 341.6 to 423.8 ps.
+       A missing tree level can only be made up with an added stage.
+     - medium
+     - A group of fewer than 20 registers joins a neighbouring section's group instead of getting a clone,
+       and the seed is held with a higher initial density penalty. 16 gates split into 19 clones in run 12.
+     - clone sizes in the clock-tree stage report, lane spans in the global placement report (run 12)
+
+   * - C3
+     - The S0 tap at x = 33.1 um stands in the keep-out channel between the west macros, and no row exists
+       between x = 28.0 and 65.2 um at any height, because the row pieces beside the macros are shorter
+       than 3 um after the halo. Fixed there, the tap has no rail, and ``check_placement`` did not report
+       it in the trial. Left to legalization, it moved 26.8 um to x = 6.26 um in the port band. The S0 leg
+       is then 62.8 um instead of 36 um, root to tap 274 um instead of 247 um, the tap about 8 ps later than
+       the other three at SS, and the S0 branches cross the macro zone to the registers at x = 65 to 69 um
+       (the S0 clone of ``transmit.row_gate`` at 408.5 ps).
+     - medium
+     - The west tap stands in the port band at mid-height by construction, 27 um further out than the lane
+       taps, and the branch balance takes up the difference. Trunk cells are legalized and then fixed.
+     - ``check_placement`` in the clock-tree stage, ``scripts/check_floorplan.tcl`` on the routed design
+
+   * - C4
+     - The macro clock pins hang on the taps with no target for their arrival. In the trial the S0 macro
+       clock pins arrive at 211.5 to 242.8 ps at FF, level with or after the S0 ungated registers (210.6 to
+       219.7 ps) that drive their write data, addresses and enables. In the routed block 77 ungated
+       registers feed each residual buffer macro and 87 each channel macro. Each macro input needs 50 ps of hold
+       at every corner and the hold uncertainty adds 8 ps, while SDFHx1 gives about 29.5 ps clock to QN at
+       FF. These inputs therefore start about 20 to 60 ps short of hold, the case in which the run 5 trial
+       with the macros on register leaves ran out of hold buffers. Balancing the ungated registers to the
+       mean gives back at most 33 ps at FF.
+     - medium
+     - Each macro's clock pins get a buffer of their own beside the pins, fed from the section's tap without
+       delay cells, so the macros are clocked well ahead of the register mean, as the specification's
+       clock structure gives.
+     - macro arrivals in the clock-tree stage report, hold of sign-off at FF
+
+   * - C5
+     - The stall budget takes about 50 ps clock to output, about 40 ps enable setup and 80 ps skew. The
+       routed block shows 67.6 to 72.8 ps clock to QN for SDFHx1 and 70.7 to 85.7 ps enable setup for
+       ICGx1 at SS, and in the trial the gate clock pins arrive at 251 to 293 ps, up to 116 ps ahead of the
+       366 ps register mean. About 690 ps is left for wire and logic, not 800 ps. The worst enable path of
+       the block is not a ready copy but the synchronized reset, which enters every gate enable (+28.6 ps
+       at SS into ``ports.transmit_gate``). With the clones it reaches 176 enables from
+       ``clk_reset`` at the west edge, and neither the budget nor the stall slack check takes it as a
+       source. The earlier gate clock of the trunk leaves the path with more margin than today, so no
+       failure follows yet.
+     - low
+     - The stall budget in the specification uses the Liberty values and the lead of the gate clock pins
+       (about 690 ps left for the wire), and the stall slack check takes the reset synchronizer as a source.
+     - ``scripts/stall_slack.tcl``
+
+   * - C6
+     - The 18 copies are kept, but the placer puts all of them side by side at x = 160.3 to 165.2 um in S2.
+       The west copies reach the residual buffer's gates in S1 over up to about 90 um and the east copies
+       the port band's gates at x = 305 to 313 um over about 145 um, so the replication shortens no stall
+       route, and each copy's enable net still reaches the clones in other sections.
+     - low
+     - After global placement each copy moves to the centroid of the clock gates and macros that its output
+       reaches within four gates, and the placer legalizes it there.
+     - copy positions in the global placement report (run 12), ``scripts/stall_slack.tcl`` per copy

@@ -251,9 +251,12 @@ Stall budget
 ~~~~~~~~~~~~
 
 A ready copy drives up to 300 um of buffered wire and one AND gate to the enable of the farthest clock gate.
-The period (1,000 ps) less setup uncertainty (30 ps), the copy's clock-to-output (about 50 ps), the clock
-gate's enable setup (about 40 ps) and skew (80 ps at most) leaves about 800 ps for that wire, which is about
-three times what a buffered 300 um route takes at SS. The same budget holds for the load freeze, whose
+The period (1,000 ps) less setup uncertainty (30 ps), the copy's clock-to-output (about 70 ps for SDFHx1 at
+SS), the clock gate's enable setup (70 to 86 ps for ICGx1 at SS) and the lead of the gate's clock pin over
+its registers (up to about 120 ps, the depth of the gated tree) leaves about 690 ps for that wire, which is
+more than twice what a buffered 300 um route takes at SS. The synchronized reset reaches the enables of the
+clock gates that hold pipeline registers (47 of 119) and every macro enable too, and the stall slack check
+takes it as a source. The same budget holds for the load freeze, whose
 copies are loaded through the same number of register stages in every section.
 
 Channel load
@@ -356,9 +359,43 @@ Clocking
      - APB registers, asynchronous to ``clk``
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% on-chip variation and 10% on the macros,
-whose timing views are typical only. Skew within ``clk`` is at most 80 ps. ``clk`` enters at mid-height on
-the west edge and drives a trunk along the lane zone, and the tree below the trunk's taps is built and
-balanced by the tool, gated branches included.
+whose timing views are typical only. Skew within ``clk`` is at most 80 ps over the register clock pins,
+measured on the extracted routed design.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The strip is cut into four clock sections by x, counted from the core's west edge: the west section
+(port band, west transmit column and west macro zone, up to the east edge of the west macros at 64.7 um)
+and three equal thirds of the lane zone up to 28 um before the east edge, one for each lane. Lane 2's
+section runs on over the east transmit column and port band. The scheduler and the step scaler share
+lane 1's section.
+
+``clk`` enters at mid-height on the west edge and drives a trunk of BUFx16f SLVT buffers along the middle
+of the strip: the root at the pin, a centre buffer on the boundary of lanes 0 and 1, two buffers on the
+outer boundaries of the lane zone, and four taps, one for each section. The lane taps stand at the centres
+of their sections, 247 um of wire from the root along the trunk. The west section has no rows between its
+macros, so its tap stands in the port band, 27 um further out. Trunk buffers are placed from the core box,
+fixed, routed with twice the width and spacing and kept out of repair.
+
+A clock gate whose registers lie in more than one section is cloned, one clone for each section on the
+same clock, enable and test enable, and each section's registers move to their clone. Fewer than 20
+registers in a section join the group of a neighbouring section instead. Every gate then stands at the
+centroid of its registers.
+
+The tool builds the tree below each tap and each clock gate, with clusters of at most 20 sinks and 20 um.
+The branches then differ by the depth of their trees, so each branch whose registers arrive more than
+8 ps before the latest one gets one to four graded delay cells (HB1 to HB4 and BUFx2) ahead of its root,
+and leaf buffers more than 8 ps early get one more. The branches are measured again on global-route
+parasitics and on the extracted routed design. Clock nets are kept out of timing and design repair.
+
+Each macro's clock pins (25 fF each) have a buffer of their own beside the pins, fed from the tap of the
+macro's section without a gate or delay cell, so the macros are clocked ahead of the registers. The lead
+gives the macro inputs the 50 ps of hold that their views ask for, and costs the register to macro paths
+the same amount of setup.
+
+``pclk`` is built by the tool from its pin. The APB registers, the counter copies among them, stand in
+the west port band, so the ``pclk`` tree stays local.
 
 Clock gates (``clock_gate``, an ICG cell) hold every pipeline register group of the compute path, enabled
 by the section's advance term. A gate is forced open while ``scan_enable`` is high and while its domain's

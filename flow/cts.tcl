@@ -1,104 +1,290 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_checkpoint 10_stitch.odb
+open_checkpoint 9_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set edges [section_edges]
+set report [open [file join $report_dir 10_cts_structure.txt] w]
+
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {0.5 * ([$box xMin] + [$box xMax])}] [expr {0.5 * ([$box yMin] + [$box yMax])}]]
+}
+
+
+# macro clock drivers
+# A macro clock pin loads 25 fF, and two of them on one leaf buffer behind a long wire gave 245 ps of
+# slew at TT. Each macro gets a buffer of its own beside its clock pins, which the tree then takes as
+# one small sink.
+set macro_drivers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + 0.5 * ([$box xMin] + [$box xMax])}]
+        set sum_y [expr {$sum_y + 0.5 * ([$box yMin] + [$box yMax])}]
+    }
+    if {![llength $pins]} continue
+    # the pins face the logic, east for a mirrored macro and west otherwise
+    set step [expr {[$inst getOrient] eq "MY" ? 2.0 : -2.0}]
+    set x [expr {[microns $sum_x] / [llength $pins] + $step}]
+    set y [expr {[microns $sum_y] / [llength $pins]}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+        -buffer_name macro_clock_$macro_drivers -net_name macro_clock_net_$macro_drivers
+    incr macro_drivers
+}
+puts $report "macro clock drivers: $macro_drivers\n"
+
+# clock-gate split
+# A gate whose registers lie in more than one section would make a branch that spans the strip. It is
+# cloned, one clone per section on the same clock, enable and test enable, and each section's registers
+# move to their clone. Fewer than 20 registers in a section join a neighbouring section's group rather
+# than get a clone, since a tiny branch only adds delay cells. Every gate then starts at the centroid of its registers, because a gate far
+# from them puts a long wire at the top of its branch.
+proc move_to_centroid {inst sinks} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        lassign [centre_of [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $sinks]
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2)}] \
+        [expr {round($sum_y / $count - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set gate_nets {}
+set clones 0
+set split_gates 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set by_section [dict create]
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre_of [$iterm getInst]] x y
+        dict lappend by_section [section_of [microns $x] $edges] $iterm
+    }
+    lappend gate_nets [$output getName]
+
+    # fewer than 20 registers in a section join the group of a neighbouring section
+    foreach section [lsort -integer [dict keys $by_section]] {
+        set sinks [dict get $by_section $section]
+        if {[llength $sinks] >= 20 || [dict size $by_section] < 2} continue
+        set neighbour ""
+        foreach other [list [expr {$section - 1}] [expr {$section + 1}]] {
+            if {[dict exists $by_section $other] && ($neighbour eq ""
+                || [llength [dict get $by_section $other]] > [llength [dict get $by_section $neighbour]])} {
+                set neighbour $other
+            }
+        }
+        if {$neighbour ne ""} {
+            dict lappend by_section $neighbour {*}$sinks
+            dict unset by_section $section
+        }
+    }
+    set largest ""
+    dict for {section sinks} $by_section {
+        if {$largest eq "" || [llength $sinks] > [llength [dict get $by_section $largest]]} {
+            set largest $section
+        }
+    }
+    if {[dict size $by_section] == 1} {
+        move_to_centroid $gate [lindex [dict values $by_section] 0]
+    }
+    if {[dict size $by_section] < 2} continue
+    incr split_gates
+
+    set counts {}
+    dict for {section sinks} $by_section {
+        lappend counts "S$section [llength $sinks]"
+        if {$section == $largest} {
+            move_to_centroid $gate $sinks
+            continue
+        }
+        set name "[$gate getName]_section$section"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_section$section"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        move_to_centroid $clone $sinks
+        lappend gate_nets [$net getName]
+        incr clones
+    }
+    puts $report [format "split %-48s %s" [$gate getName] [join $counts {, }]]
+}
+puts $report "clock gates: [llength $gates], split [expr {$split_gates}], clones added $clones\n"
+puts "10_cts: [llength $gates] clock gates, $split_gates split into $clones clones"
+
+# trunk
+# clk enters at mid-height on the west edge. The root buffer drives a wire to the centre buffer on the
+# boundary of lanes 0 and 1, which drives the two quarter buffers on the lane zone's outer boundaries, and
+# each of those drives two taps at the centres of its sections. Every lane tap is 247 um of wire from the
+# root. The west section has no rows between its macros, so its tap stands in the port band, 27 um further
+# out, and the branch balance below takes up the difference. Each tap drives the clock gates, registers
+# and macros of its section.
+set core [$block getCoreArea]
+set middle [expr {0.5 * ([$core yMin] + [$core yMax])}]
+set clk_net [[$block findBTerm clk] getNet]
+set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set centre_x [lindex $edges 2]
+set half [expr {$centre_x - [lindex $edges 1]}]
+set quarter [expr {$half / 2.0}]
+set trunk [list \
+    root [expr {[microns [$core xMin]] + 1.0}] clk \
+    centre $centre_x trunk_root \
+    west [expr {$centre_x - $half}] trunk_centre \
+    east [expr {$centre_x + $half}] trunk_centre \
+    tap0 [expr {[microns [$core xMin]] + 4.0}] trunk_west \
+    tap1 [expr {$centre_x - $half + $quarter}] trunk_west \
+    tap2 [expr {$centre_x + $half - $quarter}] trunk_east \
+    tap3 [expr {$centre_x + $half + $quarter}] trunk_east]
+
+# clk sinks by section, before the trunk takes the port's net
+set sinks_by_section [dict create]
+foreach iterm [$clk_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre_of [$iterm getInst]] x y
+    dict lappend sinks_by_section [section_of [microns $x] $edges] $iterm
+}
+
+set trunk_insts {}
+set trunk_nets {}
+foreach {name x input} $trunk {
+    set inst [odb::dbInst_create $block $trunk_cell clk_trunk_$name]
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round($x * $dbu) - $width / 2}] [expr {round($middle) - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    if {$input eq "clk"} {
+        [$inst findITerm A] connect $clk_net
+    } else {
+        [$inst findITerm A] connect [$block findNet clk_$input]
+    }
+    set net [odb::dbNet_create $block clk_trunk_$name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend trunk_insts $inst
+    lappend trunk_nets $net
+}
+set tap_nets {}
+for {set section 0} {$section < 4} {incr section} {
+    set net [$block findNet clk_trunk_tap$section]
+    lappend tap_nets [$net getName]
+    set count 0
+    if {[dict exists $sinks_by_section $section]} {
+        foreach iterm [dict get $sinks_by_section $section] {
+            $iterm disconnect
+            $iterm connect $net
+            incr count
+        }
+    }
+    puts $report [format "tap %d at x %.1f um: %d sinks" $section [microns [lindex [centre_of [$block findInst clk_trunk_tap$section]] 0]] $count]
+}
+
+# trunk buffers legal and fixed, trunk nets on wide wires and out of repair
+detailed_placement
+foreach inst $trunk_insts {
+    lassign [centre_of $inst] x y
+    puts $report [format "trunk %-16s at %6.1f %5.1f um" [$inst getName] [microns $x] [microns $y]]
+    $inst setPlacementStatus FIRM
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    if {[string match clk_trunk_tap* [$net getName]]} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    $net setDoNotTouch true
+}
 estimate_parasitics -placement
 
-# clock tree
+# trees below the taps and the clock gates
 # Clock wires are estimated on M5, whose resistance is well below the platform's default for clocks.
-# The tree is built without a non-default rule, because timing repair can stop on one (ODB-0445), and
-# without dummy loads, because the kit's dummy cell has no layout view (CTS-0118).
+# Clusters of at most 20 um keep a leaf from reaching two groups of registers far apart (45 um with 40).
+# Without a non-default rule, because timing repair can stop on one (ODB-0445), and without dummy loads,
+# because the kit's dummy cell has no layout view (CTS-0118).
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gate_nets pclk] " "] -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list [list BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL] \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set ::clock_tree_built 1
 read_sdc [file join $root constraints flow.sdc]
 estimate_parasitics -placement
 
+::clock_branch::report $report 10_cts "after the tree"
+flush $report
+
 # branch balance
-# The tree builder leaves the branches behind small clock gates up to 130 ps earlier than the large
-# ones at SS, and within a branch the leaves at the ends of long wires up to 90 ps later than the rest.
-# Each early gate, and then each early leaf buffer, gets a chain of buffers ahead of its clock input,
-# sized from the mean arrival of its registers, in two passes because the delay of a buffer depends on
-# its load. Buffer and net names are given, because insert_buffer crashes while making its own.
-set block [ord::get_db_block]
-set macro_names [::clock_arrival::macros]
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
+# Branches differ by the depth of their trees: a clock gate with 2 registers against one with 1,000, and
+# registers on a tap's own tree without a gate at all. The target is the latest branch after the tree.
+# The delays of the graded cells start from a first trial at SS and are measured again on the branches
+# that got one cell in the first pass.
+set means [::clock_branch::means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach pass {1 2 3} {
+    set before $means
+    lassign [::clock_branch::balance $means $target] inserted swapped
+    estimate_parasitics -placement
+    set means [::clock_branch::means]
+    if {$pass == 1} {
+        set measured [dict create]
+        dict for {root mean} $means {
+            set split [string last / $root]
+            set cells [::clock_branch::cells_ahead [string range $root 0 $split-1] [string range $root $split+1 end]]
+            if {[llength $cells] != 1 || ![dict exists $before $root]} continue
+            set master [[[$block findInst [lindex $cells 0]] getMaster] getName]
+            dict lappend measured $master [expr {$mean - [dict get $before $root]}]
         }
+        dict for {master values} $measured {
+            dict set ::clock_branch::delay_cells $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+        puts $report "delay cells as measured in the first pass (ps): $::clock_branch::delay_cells"
     }
-    return ""
+    puts "10_cts: pass $pass, target [format %.1f $target] ps, $inserted delay cells added, $swapped swapped"
 }
 
-proc clock_gate_of {net} {
-    for {set step 0} {$step < 64} {incr step} {
-        if {[llength [$net getBTerms]]} {
-            return ""
-        }
-        set driver [driver_of $net]
-        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
-            return $driver
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-
-proc branch_arrivals {level} {
-    global macro_names
-    set arrivals [dict create]
-    dict for {pin corners} [dict get [::clock_arrival::latencies $macro_names] clk] {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$level eq "gate"} {
-            set driver [clock_gate_of $net]
-        } elseif {[llength [$net getBTerms]]} {
-            set driver ""
-        } else {
-            set driver [driver_of $net]
-        }
-        dict lappend arrivals $driver [expr {1e12 * [dict get $corners slow]}]
-    }
-    set means [dict create]
-    dict for {driver values} $arrivals {
-        dict set means $driver [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    return $means
-}
-
-set delay_cell BUFx2_ASAP7_75t_$primary
-set delay_step 25.0
-set delay_count 0
-foreach level {gate leaf} {
-    foreach pass {1 2} {
-        set means [branch_arrivals $level]
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-        dict for {driver mean} $means {
-            if {$driver eq ""} continue
-            set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-            set count [expr {int(($target - $mean) / $delay_step)}]
-            for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$driver getName]/$input] \
-                    -buffer_name branch_delay_$delay_count -net_name branch_delay_net_$delay_count
-                incr delay_count
-            }
-        }
-        estimate_parasitics -placement
-    }
-}
-puts "11_cts: $delay_count buffers ahead of clock gates and leaves"
-
-set values [lsort -real [lmap corners [dict values [dict get [::clock_arrival::latencies $macro_names] clk]] {
-    expr {1e12 * [dict get $corners slow]}
-}]]
-puts [format "11_cts: clk register arrival before repair %.1f to %.1f ps" [lindex $values 0] [lindex $values end]]
-
-# port budgets against the built tree
-read_sdc [file join $root constraints flow.sdc]
+# early leaves
+# Within a branch, a leaf buffer with few registers close to it arrives early. A leaf more than 8 ps
+# before the register mean gets a delay cell too, while late leaves are left to the shorter clusters.
+set means [::clock_branch::means leaf]
+set values [lsort -real [dict values $means]]
+set middle [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+lassign [::clock_branch::balance $means $middle 0] inserted swapped
 estimate_parasitics -placement
+puts "10_cts: $inserted delay cells ahead of early leaves"
+puts $report "\ndelay cells ahead of early branches and leaves: $::clock_branch::inserted_count"
+::clock_branch::report $report 10_cts "after balancing"
+flush $report
+
+# clock nets kept out of repair
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch true
+    }
+}
 
 # repair at both corners
 repair_design
@@ -106,47 +292,11 @@ repair_timing -setup -repair_tns 100
 
 detailed_placement
 optimize_mirroring
-estimate_parasitics -placement
-
-# hold on the final placement
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
-puts "11_cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by hold repair"
-
-detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_stage_timing 11_cts
-
-# skew and insertion delay
-set skew_report [file join $report_dir 11_cts_skew.txt]
-report_clock_skew -setup > $skew_report
-report_clock_skew -hold >> $skew_report
-
-set report [open $skew_report a]
-puts $report [format "\n%-5s %-5s %-10s %7s %12s %12s %12s %10s" clock corner sinks count min_ps mean_ps max_ps spread_ps]
-set latencies [::clock_arrival::latencies]
-foreach clock {clk pclk} {
-    foreach corner {slow fast} {
-        foreach kind {registers macros} {
-            set values {}
-            dict for {pin corners} [dict get $latencies $clock] {
-                set is_macro [expr {[[[$pin instance] cell] name] in $macro_names}]
-                if {($kind eq "macros") != $is_macro || ![dict exists $corners $corner]} continue
-                lappend values [expr {1e12 * [dict get $corners $corner]}]
-            }
-            if {![llength $values]} continue
-            set values [lsort -real $values]
-            set line [format "%-5s %-5s %-10s %7d %12.1f %12.1f %12.1f %10.1f" $clock $corner $kind [llength $values] \
-                [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end] \
-                [expr {[lindex $values end] - [lindex $values 0]}]]
-            puts $report $line
-            puts "11_cts arrival: $line"
-        }
-    }
-}
+report_stage_timing 10_cts
 close $report
 
-save_checkpoint 11_cts.odb
+save_checkpoint 10_cts.odb

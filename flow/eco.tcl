@@ -12,6 +12,9 @@ foreach corner [dict keys $corners] {
     read_spef -corner $corner [file join $build_dir 14_eco_before.spef]
 }
 report_stage_timing 14_eco_before
+set report [open [file join $report_dir 14_eco_clock.txt] w]
+::clock_branch::report $report 14_eco "on the extracted routed design"
+close $report
 
 # repair
 # Hold is settled on the extracted wires, with a margin for the routes that change with the new cells.

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_checkpoint 9_place.odb
+set ::clock_tree_built 1
+open_checkpoint 10_cts.odb
+
+# The database keeps no wire model, so the clock wires are estimated on M5 again, as in the tree stage.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -63,7 +68,7 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     dict lappend domains $clock [list $inst \
-        [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]]
+        [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}] $key]
 }
 if {[llength $unclocked]} {
     error "stitch: [llength $unclocked] scan flip-flops reached by neither clk nor pclk, first [lindex $unclocked 0]"
@@ -81,19 +86,58 @@ if {[llength $wrong_enable]} {
     error "stitch: [llength $wrong_enable] SE pins not driven by scan_enable, first [lindex $wrong_enable 0]"
 }
 
+# clock arrival of every register
+# The port budgets refer to the mean arrival of each clock, so the constraints are read again once the
+# tree has its wire load.
+read_sdc [file join $root constraints flow.sdc]
+estimate_parasitics -placement
+
+set arrival [dict create]
+set clock_mean [dict create]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sums [dict create slow 0.0 fast 0.0]
+    dict for {pin corners} $pins {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        foreach corner {slow fast} {
+            if {![dict exists $corners $corner]} {
+                error "stitch: no $corner clock arrival at $name"
+            }
+            set value [expr {1e12 * [dict get $corners $corner]}]
+            dict set arrival $name $corner $value
+            dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+        }
+    }
+    dict for {corner sum} $sums {
+        dict set clock_mean $clock $corner [expr {$sum / [dict size $pins]}]
+    }
+}
+set missing {}
+foreach entry [concat [dict get $domains clk] [dict get $domains pclk]] {
+    if {![dict exists $arrival [[lindex $entry 0] getName]]} {
+        lappend missing [[lindex $entry 0] getName]
+    }
+}
+if {[llength $missing]} {
+    error "stitch: [llength $missing] scan flip-flops without a clock arrival, first [lindex $missing 0]"
+}
+foreach clock {clk pclk} {
+    puts [format "stitch: %s mean register arrival %.1f ps slow, %.1f ps fast" $clock \
+        [dict get $clock_mean $clock slow] [dict get $clock_mean $clock fast]]
+}
+
 # serpentine order
-# The cells are cut into an even number of lanes by height, run west to east and back, so that a chain
+# The leaves are cut into an even number of lanes by height, run west to east and back, so that a chain
 # starts and ends at the west edge where the scan pins are. The lane height balances the lane length
 # against the zigzag inside a lane, for which a third of the lane height is taken per link.
-proc serpentine {cells} {
-    set xs [lsort -real [lmap cell $cells {lindex $cell 1}]]
-    set ys [lsort -real [lmap cell $cells {lindex $cell 2}]]
+proc serpentine {points} {
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
     set width [expr {max([lindex $xs end] - [lindex $xs 0], 1.0)}]
     set height [expr {max([lindex $ys end] - [lindex $ys 0], 1.0)}]
-    set lane_height [expr {sqrt(3.0 * $width * $height / [llength $cells])}]
+    set lane_height [expr {sqrt(3.0 * $width * $height / [llength $points])}]
     set lanes [expr {max(2, 2 * int(round($height / $lane_height / 2.0)))}]
     set ordered {}
-    set sorted [lsort -real -index 2 $cells]
+    set sorted [lsort -real -index 2 $points]
     set count [llength $sorted]
     for {set lane 0} {$lane < $lanes} {incr lane} {
         set part [lrange $sorted [expr {$lane * $count / $lanes}] [expr {($lane + 1) * $count / $lanes - 1}]]
@@ -106,23 +150,132 @@ proc serpentine {cells} {
     return $ordered
 }
 
-# A synchronizer's first stage may sit inside a chain but must not end one, because its output would
-# then reach a port. The last other cell takes its place.
-proc move_off_end {chain} {
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *first_stage* [[lindex $chain $index 0] getName]]} break
+# cells of a leaf by nearest neighbour from a point
+proc nearest_path {cells x y} {
+    set path {}
+    while {[llength $cells]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach cell $cells {
+            set distance [expr {abs([lindex $cell 1] - $x) + abs([lindex $cell 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set cell [lindex $cells $best]
+        lappend path $cell
+        lassign $cell - x y
+        set cells [lreplace $cells $best $best]
     }
-    if {$index < 0} {
+    return $path
+}
+
+proc centroid {cells} {
+    set count [llength $cells]
+    list [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 2}]] / $count}]
+}
+
+# order within a chain
+# The cells are grouped by the net on their clock pin, a leaf of the tree. The leaves follow the
+# serpentine of their centroids and the cells of a leaf follow each other by nearest neighbour, so that
+# a link crosses to another leaf only where the chain moves on.
+# The last cell drives scan_out, and the port register check holds its clock arrival near the mean of its
+# clock. The chain therefore ends on the cell nearest to scan_out among those within end_tolerance of
+# that mean at SS, or else on the cell closest to the mean, and the rest of its leaf goes just ahead of
+# it. The tolerance leaves most of the margin to the changes that later stages make to the tree.
+# A synchronizer's first stage may sit inside a chain but must not end one, because its output would
+# then reach a port.
+set end_tolerance 10.0
+
+proc order_chain {cells clock start finish} {
+    global arrival clock_mean end_tolerance
+    set mean [dict get $clock_mean $clock slow]
+    lassign $finish finish_x finish_y
+    set end ""
+    set end_distance 1e30
+    set closest ""
+    set closest_offset 1e30
+    foreach cell $cells {
+        lassign $cell inst x y
+        if {[string match *first_stage* [$inst getName]]} continue
+        set offset [expr {abs([dict get $arrival [$inst getName] slow] - $mean)}]
+        set distance [expr {abs($x - $finish_x) + abs($y - $finish_y)}]
+        if {$offset <= $end_tolerance && $distance < $end_distance} {
+            set end $cell
+            set end_distance $distance
+        }
+        if {$offset < $closest_offset} {
+            set closest $cell
+            set closest_offset $offset
+        }
+    }
+    if {$closest eq ""} {
         error "stitch: a chain holds first stages only"
     }
-    set cell [lindex $chain $index]
-    return [concat [lreplace $chain $index $index] [list $cell]]
+    if {$end eq ""} {
+        set end $closest
+    }
+
+    set groups [dict create]
+    foreach cell $cells {
+        if {$cell ne $end} {
+            dict lappend groups [lindex $cell 3] $cell
+        }
+    }
+    set end_leaf [lindex $end 3]
+    set entries {}
+    dict for {leaf members} $groups {
+        if {$leaf ne $end_leaf} {
+            lappend entries [list $leaf {*}[centroid $members]]
+        }
+    }
+    set leaves {}
+    if {[llength $entries]} {
+        set leaves [lmap entry [serpentine $entries] {lindex $entry 0}]
+    }
+    if {[dict exists $groups $end_leaf]} {
+        lappend leaves $end_leaf
+    }
+
+    set ordered {}
+    lassign $start x y
+    foreach leaf $leaves {
+        set path [nearest_path [dict get $groups $leaf] $x $y]
+        lappend ordered {*}$path
+        lassign [lindex $path end] - x y
+    }
+    lappend ordered $end
+    return $ordered
+}
+
+proc pin_centre {name} {
+    global block dbu
+    set box [[$block findBTerm $name] getBBox]
+    list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}]
 }
 
 # chains
-# The clk cells are cut into 16 bands of equal count by height, the lowest band for the southmost
-# scan_in pin. pclk has one chain of its own.
-set clk_cells [lsort -real -index 2 [dict get $domains clk]]
+# The clk leaves are taken by the height of their centroid and their cells cut into 16 bands of equal
+# count, the lowest band for the southmost scan_in pin. A leaf on the border of two bands is shared by
+# their chains. pclk has one chain of its own.
+set leaf_cells [dict create]
+foreach cell [dict get $domains clk] {
+    dict lappend leaf_cells [lindex $cell 3] $cell
+}
+set leaf_heights {}
+dict for {leaf cells} $leaf_cells {
+    lappend leaf_heights [list $leaf [lindex [centroid $cells] 1]]
+}
+set clk_cells {}
+foreach entry [lsort -real -index 1 $leaf_heights] {
+    lappend clk_cells {*}[lsort -real -index 2 [dict get $leaf_cells [lindex $entry 0]]]
+}
+puts "stitch: [dict size $leaf_cells] clk leaves"
+
 set clk_count [llength $clk_cells]
 set pin_heights {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -132,11 +285,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set chains [dict create]
 set band 0
 foreach entry [lsort -integer -index 1 $pin_heights] {
+    set chain [lindex $entry 0]
     set cells [lrange $clk_cells [expr {$band * $clk_count / 16}] [expr {($band + 1) * $clk_count / 16 - 1}]]
-    dict set chains [lindex $entry 0] [list clk [move_off_end [serpentine $cells]]]
+    dict set chains $chain [list clk [order_chain $cells clk [pin_centre "scan_in\[$chain\]"] \
+        [pin_centre "scan_out\[$chain\]"]]]
     incr band
 }
-dict set chains 16 [list pclk [move_off_end [serpentine [dict get $domains pclk]]]]
+dict set chains 16 [list pclk [order_chain [dict get $domains pclk] pclk [pin_centre "scan_in\[16\]"] \
+    [pin_centre "scan_out\[16\]"]]]
+set chains [dict create {*}[lsort -integer -stride 2 -index 0 $chains]]
 
 # net of an output pin, made if the pin is open
 proc output_net {iterm name} {
@@ -169,14 +326,90 @@ proc port_side {bterm} {
     return $net
 }
 
+# earlier chains
+# Every SI and the inner side of every scan_out are freed first. scan_out is tied low in a database that
+# was never stitched. A net left without a load is removed with whatever drove it for the chains alone:
+# buffers and inverters on a link, the tie cell on scan_out, or the QN net of a flip-flop. Port buffers
+# and nets that still have a load are kept.
+proc scan_out_load {chain} {
+    global block
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set side [port_side $port]
+    if {[llength $side] == 2} {
+        return [lindex $side 1]
+    }
+    return $port
+}
+
+proc driven_by_port {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed [dict create nets 0 ties 0 buffers 0]
+proc release {name} {
+    global block removed
+    set net [$block findNet $name]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} return
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} return
+            set driver [$iterm getInst]
+        }
+        set input NULL
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set input [[$driver findITerm A] getNet]
+                if {$input ne "NULL" && [driven_by_port $input]} return
+                odb::dbInst_destroy $driver
+                dict incr removed buffers
+            } elseif {[string match TIELO* $master]} {
+                odb::dbInst_destroy $driver
+                dict incr removed ties
+            } elseif {![string match SDFH* $master]} {
+                error "stitch: [$net getName] is left without a load and driven by [$driver getName] ($master)"
+            }
+        }
+        odb::dbNet_destroy $net
+        dict incr removed nets
+        set net $input
+    }
+}
+
+set freed {}
+foreach entry [concat [dict get $domains clk] [dict get $domains pclk]] {
+    set si [[lindex $entry 0] findITerm SI]
+    set net [$si getNet]
+    if {$net ne "NULL"} {
+        lappend freed [$net getName]
+        $si disconnect
+    }
+}
+dict for {chain entry} $chains {
+    set load [scan_out_load $chain]
+    set net [$load getNet]
+    if {$net ne "NULL"} {
+        lappend freed [$net getName]
+        $load disconnect
+    }
+}
+foreach name [lsort -unique $freed] {
+    release $name
+}
+puts "stitch: [llength $freed] scan pins freed, [dict get $removed nets] nets, [dict get $removed buffers]\
+    buffers and [dict get $removed ties] tie cells removed"
+
 # stitching
-# scan_out is tied low until now. The last QN takes over the port buffer's input, or the port itself
-# where no buffer stands, and the tie cell left without a load is removed.
-set removed_ties 0
+# The last QN takes over the port buffer's input on scan_out, or the port itself where no buffer stands.
 dict for {chain entry} $chains {
     lassign $entry clock cells
     set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
     set previous [port_side $in_port]
     if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
@@ -184,48 +417,11 @@ dict for {chain entry} $chains {
     }
     foreach cell $cells {
         set inst [lindex $cell 0]
-        set si [$inst findITerm SI]
-        if {[$si getNet] ne "NULL"} {
-            $si disconnect
-        }
-        $si connect $previous
+        [$inst findITerm SI] connect $previous
         set previous [output_net [$inst findITerm QN] "[$inst getName]_scan_out"]
     }
-
-    set out_side [port_side $out_port]
-    if {[llength $out_side] == 2} {
-        set load [lindex $out_side 1]
-    } else {
-        set load $out_port
-    }
-    set old [$load getNet]
-    if {$old ne "NULL"} {
-        $load disconnect
-    }
-    $load connect $previous
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        set drivers {}
-        set loads 0
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers [$iterm getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {$loads == 0} {
-            foreach driver $drivers {
-                if {![string match TIELO* [[$driver getMaster] getName]]} {
-                    error "stitch: scan_out\[$chain\] was driven by [$driver getName], not by a tie cell"
-                }
-                odb::dbInst_destroy $driver
-                incr removed_ties
-            }
-            odb::dbNet_destroy $old
-        }
-    }
+    [scan_out_load $chain] connect $previous
 }
-puts "stitch: $removed_ties tie cells on scan_out removed"
 
 # chain order for the shift simulation
 # Every SDFH captures SI and drives QN, so each link inverts. A chain of odd length delivers scan_in
@@ -251,21 +447,53 @@ set report [open [file join $report_dir scan_chains.txt] w]
 puts $report [join $lines \n]
 close $report
 
-# wire length of each chain, by half perimeter of each link
-set report [open [file join $report_dir 10_stitch_chains.txt] w]
-puts $report [format "%-6s %-5s %7s %12s" chain clock cells length_um]
+# length, leaf changes and clock arrivals of each chain
+# A link's length is its half perimeter, and its skew the difference of the two arrivals at SS. The
+# offsets compare the arrival of the last cell, the one on scan_out, with the mean of its clock.
+set report [open [file join $report_dir 11_stitch_chains.txt] w]
+puts $report [format "%-6s %-5s %7s %10s %12s %14s %13s %8s %15s %15s" chain clock cells length_um \
+    leaf_changes worst_skew_ps mean_skew_ps end_ps offset_slow_ps offset_fast_ps]
+set total [dict create links 0 changes 0 skew 0.0 worst 0.0]
 dict for {chain entry} $chains {
     lassign $entry clock cells
     set length 0.0
+    set changes 0
+    set skew 0.0
+    set worst 0.0
     for {set index 1} {$index < [llength $cells]} {incr index} {
-        lassign [lindex $cells $index-1] from x0 y0
-        lassign [lindex $cells $index] to x1 y1
+        lassign [lindex $cells $index-1] from x0 y0 leaf0
+        lassign [lindex $cells $index] to x1 y1 leaf1
         set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$leaf0 ne $leaf1} {
+            incr changes
+        }
+        set difference [expr {abs([dict get $arrival [$to getName] slow] - [dict get $arrival [$from getName] slow])}]
+        set skew [expr {$skew + $difference}]
+        set worst [expr {max($worst, $difference)}]
     }
-    puts $report [format "%-6d %-5s %7d %12.1f" $chain $clock [llength $cells] $length]
-    puts "stitch: chain $chain ($clock) [llength $cells] cells, [format %.0f $length] um"
+    set links [expr {[llength $cells] - 1}]
+    set last [[lindex $cells end 0] getName]
+    set end [dict get $arrival $last slow]
+    puts $report [format "%-6d %-5s %7d %10.1f %12d %14.1f %13.1f %8.1f %15.1f %15.1f" $chain $clock \
+        [llength $cells] $length $changes $worst [expr {$links ? $skew / $links : 0.0}] $end \
+        [expr {$end - [dict get $clock_mean $clock slow]}] \
+        [expr {[dict get $arrival $last fast] - [dict get $clock_mean $clock fast]}]]
+    puts [format "stitch: chain %d (%s) %d cells, %.0f um, %d leaf changes, worst skew %.1f ps, end %+.1f ps from the mean" \
+        $chain $clock [llength $cells] $length $changes $worst [expr {$end - [dict get $clock_mean $clock slow]}]]
+    dict incr total links $links
+    dict incr total changes $changes
+    dict set total skew [expr {[dict get $total skew] + $skew}]
+    dict set total worst [expr {max([dict get $total worst], $worst)}]
+}
+set summary [format "%d of %d links change leaf, worst skew %.1f ps, mean skew %.1f ps" [dict get $total changes] \
+    [dict get $total links] [dict get $total worst] [expr {[dict get $total skew] / [dict get $total links]}]]
+puts $report "\n$summary"
+foreach clock {clk pclk} {
+    puts $report [format "mean register arrival of %s: %.1f ps slow, %.1f ps fast" $clock \
+        [dict get $clock_mean $clock slow] [dict get $clock_mean $clock fast]]
 }
 close $report
+puts "stitch: $summary"
 
 # open SI pins would leave a chain broken
 set open_inputs {}
@@ -278,11 +506,21 @@ if {[llength $open_inputs]} {
     error "stitch: [llength $open_inputs] SI pins left open, first [lindex $open_inputs 0]"
 }
 
+# hold on the stitched chains, with 10 ps to spare for routing
+estimate_parasitics -placement
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+puts "11_stitch: $hold_buffers cells added by hold repair"
+set report [open [file join $report_dir 11_stitch_chains.txt] a]
+puts $report "\nhold repair: $hold_buffers cells added"
+close $report
+
 detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_stage_timing 10_stitch
+report_stage_timing 11_stitch
 
-save_checkpoint 10_stitch.odb
+save_checkpoint 11_stitch.odb

@@ -75,7 +75,9 @@ begins with a comment line that names its generator, and the generator writes th
 because its seeds are fixed.
 
 Each bench run below has a folder of its own name. The three ready runs use the pattern of ``workload``
-(blocks of 32 first sweeps, each followed by the second sweeps of the same indices) with seeds of their own.
+(blocks of 32 first sweeps, each followed by the second sweeps of the same indices). ``random_ready`` is
+generated with the seed of ``workload`` and so holds the same vectors, while ``ring_ready`` and ``tx_ready``
+have seeds of their own.
 Channel coefficients are random codes of about half range, with inverse norms encoded for a relaxation
 factor of 1.0 or 0.7, and first-sweep residuals have about a quarter of full range. A second sweep carries
 the output of its first sweep after the sweeps of seven other nodes with random channels, or random values
@@ -113,7 +115,8 @@ Bench runs
      - one first sweep into an idle node; prints ``FIGURE sweep_cycles``
      - sweep limit
    * - ``test=random_ready``
-     - the workload with both readies random every cycle; bit-exact, no vector lost or repeated
+     - the vectors of the workload with both readies random every cycle; bit-exact, every vector stored,
+       swept out and sent exactly once; prints ``FIGURE random_ready_vector_cycles``
      - R1, R2
    * - ``test=ring_ready``, ``test=tx_ready``
      - the workload with one ready random and the other high
@@ -123,18 +126,21 @@ Bench runs
        old and new columns at the arm
      - R3, load split
    * - ``test=partial``
-     - one- and two-beat partial vectors, stray beats, groups 24 to 31, and a vector into a full buffer
-     - R4
+     - one- and two-beat partial vectors, stray beats, groups 24 to 31, a vector into a full buffer, then
+       stray beats that take ``DISCARD_COUNT`` to 65,535 and four past it
+     - R4, counter limit
    * - ``test=clk_reset``
-     - a ``clk`` reset alone in mid-traffic with both readies low throughout, then second sweeps to empty
-       rows, a reused index and a beat at the first edge after the reset
+     - ``rst_n`` at its minimum from a random start while ``presetn`` is still low, then a ``clk`` reset
+       alone in mid-traffic with both readies low throughout, a stray beat held through it, second sweeps
+       to empty rows and a reused index
      - R5, reset through closed clock gates
    * - ``test=pclk_reset``
-     - a ``pclk`` reset alone in mid-traffic and during a load, with an APB access in the first cycle after
+     - ``presetn`` at its minimum from a random start while ``rst_n`` is still low, then a ``pclk`` reset
+       alone in mid-traffic and one during a load, each with a ``LOAD_CONFIG`` write held through it
      - resets
    * - ``test=resets``
-     - both resets at their minimum lengths together from a random start, and a reset in each cycle of a
-       load request and of a counter transfer
+     - both resets at their minimum lengths together from a random start, then resets alone and together
+       in each cycle of a load request and of a counter transfer (below)
      - resets, crossings
    * - ``test=apb``
      - every register, refused loads and unmapped addresses
@@ -145,20 +151,65 @@ Bench runs
 
 The bench also checks on every cycle that no valid follows an edge at which the node's sampled ready was low
 without a high sample at the edge before, and that ``ring_in_ready`` is low during reset. A watchdog ends
-every run that stops making progress.
+every run that stops making progress. A checker bound into every update lane follows the residual loop in
+every run (below).
 
 Bench
 -----
 
 The bench ``precoder_node_tb`` holds the node at its default lane count, with ``clk`` at ``+period_ns`` and
 ``pclk`` at 10 ns, 3.183 ns off the ``clk`` grid. Both resets are low from time zero while the ring-in, channel
-and ready inputs take random values, for 100 ``clk`` and 6 ``pclk`` cycles (64 and 4 in ``resets``). The bench
-then reads ``ID``, loads ``channel.hex`` and plays the script. A ring-in beat is sent only while the bench's
-registered copy of ``ring_in_ready`` is high. In seeded runs a random ready is high in three cycles of four,
-``channel_valid`` drops in one cycle of four and ring in pauses in one of eight. A kind 1 item holds ring in
-idle for 16 ``clk`` cycles after ``LOAD_START``, kind 2 holds ``rst_n`` low for 64 cycles (in ``clk_reset``
-with both readies low from 4 cycles before to 8 after), and kind 3 holds ``presetn`` low for 4 cycles and
-reads ``ID`` in the next cycle.
+and ready inputs take random values, and they are released after the lengths below. The bench then reads
+``ID``, loads ``channel.hex`` and plays the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - ``rst_n`` low
+     - ``presetn`` low
+     - Order of release
+   * - ``resets``
+     - 64 ``clk`` cycles
+     - 4 ``pclk`` cycles
+     - both at their minimum, ``presetn`` first
+   * - ``clk_reset``
+     - 64 ``clk`` cycles
+     - 12 ``pclk`` cycles
+     - ``rst_n`` at its minimum while ``presetn`` is still low
+   * - ``pclk_reset``
+     - 200 ``clk`` cycles
+     - 4 ``pclk`` cycles
+     - ``presetn`` at its minimum while ``rst_n`` is still low
+   * - all others
+     - 100 ``clk`` cycles
+     - 6 ``pclk`` cycles
+     - ``presetn`` first
+
+The ring-in sender acts a fifth of a ``clk`` period after each edge. It offers a beat whenever
+``ring_in_ready`` is high in the current cycle or was high in one of the two cycles before, so the first
+beat goes out in the first cycle in which ready is high and the two beats of skid that the port allows are
+used whenever ready falls. In seeded runs a random ready is high in three cycles of four, ``channel_valid``
+drops in one cycle of four and ring in pauses in one of eight. A kind 1 item holds ring in idle for 16
+``clk`` cycles after ``LOAD_START``.
+
+Every reset that the bench applies holds the ports busy. ``channel_valid`` goes high as the reset starts
+and stays high until a load takes a word. A ``clk`` reset holds a ring-in beat on the port from the fall of
+``rst_n``. The beat is the next beat of the script after a kind 2 item (across kind 3 items), or a stray
+beat in ``resets`` before its script. The first reset of the other runs holds none, because their first beat
+must follow the channel load. The bench counts the beat as taken at the third edge after ``rst_n`` rises,
+the first edge after the synchronized reset has ended, and the node must agree, or the outputs and the
+counters no longer match. ``rst_n`` changes 0.3 of a period after an edge, so the first synchronizer stage
+takes it at the next edge and the release comes exactly two edges after the pin.
+
+A kind 2 item holds ``rst_n`` low for 64 cycles (in ``clk_reset`` with both readies low from 4 cycles before
+to 8 after). Between 40 and 50 ns into it, when ``STATUS.compute_reset`` is set in every phase of the two
+clocks, the bench writes ``LOAD_START`` with a valid ``LOAD_CONFIG`` and expects it refused. A kind 3 item
+holds ``presetn`` low for 4 cycles, starts a ``LOAD_CONFIG`` write of a random valid value in the second of
+them and holds it in its access phase through the reset, then reads ``LOAD_CONFIG`` back and reads ``ID``.
+The first access after power-up, the read of ``ID``, is held through ``presetn`` in the same way in every
+run. ``presetn`` also changes a third of a period after an edge, so ``pready`` must rise for exactly the
+third ``pclk`` edge after ``presetn`` rises.
 
 ========  ===================================================================================================
 Check     Rule
@@ -167,19 +218,155 @@ outputs   each ring-out and transmit beat equals the next of its segment, and no
 readies   a valid needs each ready driven high at one of the two edges before the edge it follows
 reset     ``ring_in_ready``, ``channel_ready`` and both valids low from the fifth edge of a ``clk`` reset to the
           second edge after it
-load      ``channel_ready`` high only in an armed load and at most two cycles after its last word, no beat out
+held      an access held through a ``pclk`` reset completes at the third ``pclk`` edge after ``presetn``
+          rises, with ``pready`` low before, and a ``LOAD_START`` written during a ``clk`` reset is refused
+load      ``channel_ready`` high only in an armed load and at most two cycles after its last word, no beat out,
+          and no word taken beyond the words of the armed load
 APB       ``pslverr`` per the register map, ``pready`` high in access phases outside reset, ``prdata`` zero
           outside read access phases, counters equal to ``counters.hex`` at the end
+loop      in each update lane, every residual read again for the next antenna returns its update, and that
+          read begins at most 18 advancing cycles after the read before it
 watchdog  50,000 ``clk`` cycles with no beat, channel word or APB transfer
 ========  ===================================================================================================
 
 ``apb`` also checks reset values with ``rst_n`` held, ignored address bits, refused writes, seven unmapped
-addresses, seven refused starts and a start refused during a load. ``resets`` first starts a reset in each
-cycle around a load request (``clk`` 40 to 62, ``pclk`` 0 to 12), its acknowledge (``clk`` 0 to 44, ``pclk``
-0 to 6) and a counter change (24 ``pclk`` cycles, 24 ``clk`` steps of 11). After each, a one-group load must
-complete and the counters must read the stray beats sent, or zero after a ``clk`` reset. ``vector_cycles`` is
-the mean spacing of transmit beat 0 over the middle half of the vectors, and the sweep figures count from the
-edge taking ring-in beat 0 to the edge sending the third ring-out beat.
+addresses, seven refused starts and a start refused during a load. ``vector_cycles`` and
+``random_ready_vector_cycles`` are the mean spacing of transmit beat 0 over the middle half of the vectors,
+and the sweep figures count from the edge taking ring-in beat 0 to the edge sending the third ring-out beat.
+The sweep figures include up to three cycles of wait for the slot's turn, so they move with the phase in
+which the vector arrives.
+
+Reset sweeps
+~~~~~~~~~~~~
+
+Before its script, ``resets`` applies the resets below at their minimum lengths, one for each offset. After
+each, a one-group load must complete and the counters must read the stray beats sent, including the beat
+held through a ``clk`` reset, or zero after a ``clk`` reset. A load request is anchored at the ``LOAD_START``
+write, its words and acknowledge at the first or last word. The counter handshake runs without a pause,
+once every 60 ``clk`` cycles locked to ``pclk``. Its phase is measured before each reset: a burst of 70 stray
+beats makes ``DISCARD_COUNT`` count ``clk`` edges, and a copy read back from inside the burst gives the edge
+at which the ``clk`` side took it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Transfer
+     - Offsets
+     - Cycles reached
+   * - ``rst_n``
+     - load request
+     - 40 to 92 ``clk`` cycles after the ``LOAD_START`` write begins
+     - from 5 cycles before the request rises to after its synchronized copy in ``clk`` has fallen, each
+       ``clk`` cycle once
+   * - ``presetn``
+     - load request
+     - 0 to 12 ``pclk`` cycles
+     - each ``pclk`` cycle from before the request to after the synchronized acknowledge has fallen
+   * - ``rst_n``
+     - load words and acknowledge
+     - 0 to 44 ``clk`` cycles after the last word
+     - flush, acknowledge held and falling, and its synchronizer in ``pclk``
+   * - ``presetn``
+     - load words and acknowledge
+     - 0 to 6 ``pclk`` cycles after the first word
+     - words, flush and the fall of the acknowledge
+   * - ``presetn``
+     - counter copy
+     - each of the 6 ``pclk`` cycles of the handshake
+     - every ``pclk``-side state of request and acknowledge
+   * - ``rst_n``
+     - counter copy
+     - each of the 60 ``clk`` cycles of the handshake
+     - each ``clk`` cycle once, from the cycle after the copy is taken
+   * - both
+     - load request
+     - 36 to 92 ``clk`` cycles, as for ``rst_n`` alone
+     - each ``clk`` cycle once
+   * - both
+     - counter copy
+     - each of the 60 ``clk`` cycles
+     - each ``clk`` cycle once
+
+Each ``rst_n`` reset in the sweeps of the acknowledge and the counter copy also writes the refused
+``LOAD_START``, and each ``presetn`` reset started by the main process holds a ``LOAD_CONFIG`` write through
+it. The cycles reached were read from a copy of the bench with a probe bound into ``precoder_node`` that
+printed the handshake state at the edge at which each synchronized reset took effect. The ``presetn`` sweep
+of the words and acknowledge runs with random channel traffic, so its offsets do not reach each ``pclk``
+cycle in turn, and the ``presetn`` sweep of the load request covers the same states.
+
+Residual loop
+~~~~~~~~~~~~~
+
+The bench file binds ``residual_loop_check`` into every ``update_lane``, so it runs in every RTL run of the
+bench and in coverage. It counts the cycles in which the lane advances. In each of them it takes the residual
+that the lane reads for the inner product (ring place 0), the residual being updated (place
+``WRITE_STAGE``) with its new value, and the value that a new vector's user replaces (the last place).
+Residuals are followed by value, and a value that two residuals hold at the same time, such as the zeros of
+an idle slot, is passed over. For each residual followed, the next read must return its update, the update
+must be read or replaced within 18 cycles, and the read must begin at most 18 cycles after the read before
+it. The ring still holds values from before a reset for the first 18 cycles after it. At the end each lane
+prints the residuals followed and the longest loop seen, which is 16 cycles in every run.
+
+The netlists that gate-level simulation and the mutant runs simulate are flat, so the bind finds no
+``update_lane`` there and the check does not run. The RTL assertion in the update lane still checks the
+configured stages.
+
+Counter bench
+-------------
+
+``tb/counters_tb.sv`` is a bench of ``transmit_store``, ``egress``, ``counter_handshake`` and
+``apb_registers`` at 3 lanes, with the clocks of the main bench. It drives 65,540 first sweeps that end on one
+row and 65,540 second sweeps that take a row never written, and sets the discard count input to 65,535. All
+three counters must read 0xFFFF over APB, and again after three more events. ``TX_COUNT`` cannot wrap in a run
+of sensible length, so the bench writes 0xFFFF_FFFC into the counter register of the egress, a hook of this
+bench alone. Three transmit vectors must give 0xFFFF_FFFF, one more 0 and two more 2. A ``clk`` reset must
+then clear all four. ``DISCARD_COUNT`` itself is driven to its limit at the ports by ``partial``.
+
+``bash tb/run_counters.sh BUILD_DIR`` builds and runs it with Verilator in under 5 s, and exits non-zero
+unless the run ends with ``BENCH PASS``. ``RTL_DIR`` selects another copy of the RTL. Sign-off does not run
+this bench.
+
+Proof of the read_pending mutant
+--------------------------------
+
+One mutant of sign-off's draw drops ``~write`` from ``read_pending <= chip_enable & ~write`` in the wrapper
+of the west transmit macro, so that the wrapper's output register also loads at the edge after a write.
+Sign-off's own proof does not decide it in time, and it still counts it as a survivor. The argument that no
+input sequence can show it has three steps.
+
+#. A read and a write never fall in one cycle. ``take`` and ``finish`` are loaded from ``deciding`` in
+   ``sweep_control``, so both are high only in turn phase ``DECIDE_PHASE + 1``. ``writing`` is ``finish``
+   delayed by ``CAPTURE_DELAY`` stages of ``write_line``, which shift on a copy of the same advance term, so
+   it is high only in phase ``DECIDE_PHASE + 1 + CAPTURE_DELAY``. ``CAPTURE_DELAY`` is 3 at a turn of 4
+   cycles and 4 at a turn of 3, so the phases differ at either lane count.
+#. The word read in advancing cycle T0 reaches the output register at the end of the next clock cycle. It
+   is used once, when ``source`` loads at the end of the second advancing cycle after T0 (T2), because
+   ``take_first`` and ``take_second`` shift on the advance term. ``source`` then takes the register itself
+   if T1 was the cycle before T2, or else ``held_data``, which ``read_hold`` copies from the register at the
+   end of the first stall cycle after T1. Either way the register is sampled after the word of T0 has
+   arrived and no later than the edge that ends the cycle after T1.
+#. The mutant adds a load at the end of the cycle after each write. No write falls in T0, a write before
+   T0 loads the register before the word of T0 arrives, and a write in T2 or later loads it after the use.
+   A write in T1, which occurs only at 4 lanes, loads it at the edge that ends the cycle after T1, where
+   the register is sampled on the same edge and therefore before the load.
+
+``source`` is the only reader of the wrapper's output, so every port value is the same with and without
+the mutant. A proof with Yosys and SymbiYosys confirms this at 3 lanes. ``tb/formal/make_copies.py`` writes
+a copy of ``transmit_store`` that keeps the original west wrapper and adds the mutated wrapper beside it,
+with its own ``read_hold`` and ``source`` register on the same enables, and asserts that both ``source``
+registers are equal at every step. The miter ``read_pending_miter`` drives it from ``sweep_control``, so
+``take``, ``finish`` and their phases are the design's, with every section on one free advance term and a
+free reset. Both wrappers read one free 128-bit word, which stands for any content of the macro, because
+their macro inputs are the same signals. The clock gates use a model of the kit cell, so the run uses
+``multiclock on``. All registers start at zero. ABC's PDR engine proves the property in about 10 s. Two
+mutants that do change the output, one loading the register in every cycle and one only after writes, are
+refused with traces of about 275 solver steps, some 138 ``clk`` cycles.
+
+``bash tb/formal/prove_read_pending.sh BUILD_DIR`` runs the proof and both controls in under a minute, and
+exits non-zero unless the proof passes and both controls fail. Sign-off does not run it. The proof does not
+cover 4 lanes, for which the third step above is the argument.
+
 
 Gate-level simulations
 ----------------------
@@ -273,46 +460,154 @@ qualifies but are not judged, and ``scan_out`` in ``func`` is not checked. The c
 gate-level functions, which can be pessimistic with unknown values, and the macro models are behavioral. Both
 runs use one fixed seed, which ``--seed`` changes.
 
+Checks seen failing
+-------------------
+
+Each check below was seen to fail once on a copy of ``rtl/`` with the fault planted, outside the checkout,
+and passes on the design. The main bench was built with the Verilator command that sign-off uses (the
+``build.log.cmd`` of its bench check) against the copy and run with the plusargs of ``design.json``. The
+bench before these checks is the one of commit 463a5d1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fault in the copy
+     - Seen
+     - Bench of 463a5d1
+   * - ring-in beat held through a ``clk`` reset
+     - ``beat_valid`` of the residual buffer without reset, so beats in reset reach the framing
+     - ``clk_reset`` and ``resets``, ``DISCARD_COUNT`` 2 against 1
+     - passes
+   * - ring-in beat held through a ``clk`` reset
+     - ring in opens one edge after the synchronized reset ends
+     - ``clk_reset`` and ``resets``, ``DISCARD_COUNT`` 0 against 1
+     - passes
+   * - access held through a ``pclk`` reset
+     - ``pready`` rises one ``pclk`` cycle late
+     - every run, at the ``ID`` read held through the power-up reset
+     - passes
+   * - access held through a ``pclk`` reset
+     - ``pready`` tied high
+     - every run (also by the ``pready`` monitor)
+     - fails too
+   * - ``channel_valid`` held until a load takes a word
+     - the channel port drops the word of the first cycle of ``channel_ready``
+     - every run, ``channel_ready`` still high after the last word
+     - fails in 10 of 12 runs
+   * - ``LOAD_START`` refused during a ``clk`` reset, reset sweeps
+     - ``compute_reset`` reaches the ``pclk`` side four ``pclk`` cycles later, so a request can outlive a
+       ``clk`` reset of minimum length
+     - ``clk_reset`` (start accepted in reset) and ``resets`` (word taken with no load armed)
+     - fails in ``resets``
+   * - reset sweeps
+     - the load request is not cleared by ``compute_reset``
+     - ``resets``, first sweep, word taken with no load armed
+     - fails too
+   * - residual loop
+     - three more places on the recirculation of the update lane's ring, a loop of 19 cycles with the
+       configured stages unchanged
+     - ``idle_sweep``, residual read 19 cycles after the read before it, ahead of any output mismatch
+     - no such check
+   * - ``DISCARD_COUNT`` limit
+     - the discard counter wraps instead of holding at 0xFFFF
+     - ``partial``, 3 against 0xFFFF
+     - passes
+   * - counter bench
+     - ``OVERWRITE_COUNT`` wraps
+     - 3 against 0xFFFF
+     - passes
+   * - counter bench
+     - bit 15 of the ``pclk`` copy of ``EMPTY_COUNT`` held at zero
+     - 0x7FFF against 0xFFFF
+     - passes
+   * - counter bench
+     - bit 31 of the ``pclk`` copy of ``TX_COUNT`` held at zero
+     - 0x7FFF_FFFF against 0xFFFF_FFFF
+     - passes
+   * - counter bench
+     - ``TX_COUNT`` holds at all ones instead of wrapping
+     - 0xFFFF_FFFF against 0 after the wrap
+     - passes
+
+The proof of the ``read_pending`` mutant is checked by its two controls, which it must refuse. A fault that
+writes each update one cycle late, onto the place of the next residual, gives a loop of 17 cycles with
+every value permuted. The loop check passes it, as it should, and the outputs fail. No fault of those tried
+is caught only by the sweeps of both resets together, which extend the reset sweeps to the case in which
+both domains restart at once.
+
+Runs and figures
+----------------
+
+These figures come from ``signoff run signoff/precoder_node.toml --only bench,coverage,mutants -j 4`` and
+``--only bench`` on the sources of this change, based on commit 463a5d1, with 4 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 463a5d1
+     - This change
+   * - bench check (``--only bench``)
+     - 26 s
+     - 29 s
+   * - simulation of all 12 runs (``rtl_simulation_s``)
+     - 3.9 s
+     - 6.5 s
+   * - ``bench,coverage,mutants``
+     - 
+     - 2 min 33 s
+   * - ``bench_vector_cycles``
+     - 64
+     - 64
+   * - ``bench_random_ready_vector_cycles``
+     - 
+     - 115.4
+   * - ``bench_sweep_cycles``
+     - 144
+     - 146
+   * - ``bench_loaded_sweep_cycles``
+     - 2175
+     - 2177
+   * - lines, branches
+     - 100%, 99.2%
+     - 100%, 99.6% (not reached: the else of ``if (~request_seen)`` in the done state of the channel load)
+   * - mutants
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+``random_ready`` prints ``FIGURE random_ready_vector_cycles 115.40``, together with ``640 vectors stored, 640
+swept out on ring out and 320 sent on transmit out``. ``resets`` takes 240 us of simulated time and 2.3 s
+to simulate, the longest run. The idle sweep moved to 146 cycles because the first access now waits through
+the power-up reset, which shifts the arrival of the vector against the slot rotation. The survivor of the
+draw is the ``read_pending`` mutant, which the proof above shows equivalent.
+
+A second draw (``--only mutants --seed 2``) caught 30 of 30 and 19 of 20 in control logic. The survivor is
+the condition that holds ``counters.held_overwrite_count`` while the counter request is up, stuck at 1. The
+copy then takes the count of the cycle in which ``pclk`` takes it, up to 27 ns after the request rose,
+instead of the count at the rise. A test would need an overwrite inside that window and reads of
+``DISCARD_COUNT`` and ``OVERWRITE_COUNT`` from one copy, and none is written yet.
+
 Open points
 -----------
 
 These are known gaps of the verification as it stands. Each is still open.
 
-* One mutant of sign-off's draw survives (29 of 30 caught, 20 of 20 in control logic). It drops ``~write``
-  from ``read_pending <= chip_enable & ~write`` in the wrapper of the west transmit macro, so that the
-  wrapper's output register also loads at the edge after a write. No input sequence can show it, but
-  sign-off's proof does not decide it in time, and it is still counted as a survivor. The argument has
-  three steps.
-
-  #. A read and a write never fall in one cycle. ``take`` and ``finish`` are loaded from ``deciding`` in
-     ``sweep_control``, so both are high only in turn phase ``DECIDE_PHASE + 1``. ``writing`` is ``finish``
-     delayed by ``CAPTURE_DELAY`` stages of ``write_line``, which shift on a copy of the same advance term,
-     so it is high only in phase ``DECIDE_PHASE + 1 + CAPTURE_DELAY``. ``CAPTURE_DELAY`` is 3 at a turn of
-     4 cycles and 4 at a turn of 3, so the phases differ at either lane count.
-  #. The word read in advancing cycle T0 reaches the output register at the end of the next clock cycle.
-     It is used once, when ``source`` loads at the end of the second advancing cycle after T0 (T2), because
-     ``take_first`` and ``take_second`` shift on the advance term. ``source`` then takes the register itself
-     if T1 was the cycle before T2, or else ``held_data``, which ``read_hold`` copies from the register at
-     the end of the first stall cycle after T1. Either way the register is sampled after the word of T0 has
-     arrived and no later than the edge that ends the cycle after T1.
-  #. The mutant adds a load at the end of the cycle after each write. No write falls in T0, a write before
-     T0 loads the register before the word of T0 arrives, and a write in T2 or later loads it after the use.
-     A write in T1, which occurs only at 4 lanes, loads it at the edge that ends the cycle after T1, where
-     the register is sampled on the same edge and therefore before the load.
-
-  ``source`` is the only reader of the wrapper's output, so every sample and every port value is the same
-  with and without the mutant. Neither version accesses the macro in reset, since its enable includes
-  ``~reset``.
-* No case drives ``DISCARD_COUNT`` past 16, ``EMPTY_COUNT`` past 8 or ``TX_COUNT`` past 320, and only
-  ``apb`` drives ``OVERWRITE_COUNT`` past 4,096, to 4,097. Most bits of the ``pclk`` copies are therefore
-  never read as one, and a mutant that holds such a bit at zero would survive. No counter reaches its
-  saturation value.
-* The loop assertion in the update lane checks the configured write and read stages against the loop length.
-  It does not follow each residual through the ring at run time.
-* The bench obeys a registered copy of ``ring_in_ready``, so its first beat after a reset of the ``clk``
-  domain arrives three edges after ready rises, not at the first edge after the reset ends.
+* Sign-off still counts the ``read_pending`` mutant as a survivor, because its own proof does not decide
+  it. The proof above is the project's, at 3 lanes only.
+* The loop check, the counter bench and the proof run on the RTL only. Gate-level simulation and the mutant
+  runs simulate flat netlists, in which the bind finds no update lane, and sign-off runs neither the counter
+  bench nor the proof. A mutant in the counters' high bits, in their saturation or in the ``pclk`` copies
+  beyond ``DISCARD_COUNT`` survives the main bench and is caught only by the counter bench.
+* No case reads a counter copy taken while the counter changes, so the survivor of the second draw above
+  stands.
+* The pending beat, the held ``channel_valid`` and the held access rest on the bench's exact reset timing.
+  The specification allows two to three cycles from pin to synchronized reset, and the bench checks the two
+  that its timing gives.
 * The crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the APB block
   alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request.
 * The gate-level bench, the scan shift simulation and the four-state simulation pass on the final netlist of
   run 11. They run without delays, so hold on the scan links and the shift period rest on static timing
-  alone, and no capture cycle or ATPG pattern is simulated.
+  alone, and no capture cycle or ATPG pattern is simulated. The bench of this change was run on that
+  netlist, built as sign-off's gate-level check builds it, from all ones and from one random start (seed 2),
+  and passed. Sign-off's own gate-level check, with three random starts on both netlists, was not run with it.

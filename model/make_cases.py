@@ -458,7 +458,7 @@ def extremes():
 CASES = {
     "workload": lambda: workload(1),
     "idle_sweep": idle_sweep,
-    "random_ready": lambda: workload(3),
+    "random_ready": lambda: workload(1),
     "ring_ready": lambda: workload(4),
     "tx_ready": lambda: workload(13),
     "load_mid": load_mid,

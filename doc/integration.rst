@@ -1,28 +1,90 @@
 Integration notes
 =================
 
-``precoder_node`` is placed eight times in a row, each instance abutting its siblings on the long north and
-south edges, which carry no pins. Ring in, channel load, APB, clocks, resets and scan enter on the west edge,
-and ring out, transmit out and both readies leave on the east edge, so the ring passes from one instance's
-east edge to the next one's west edge. The order of the pins on each edge is the one in
+``precoder_node`` is placed eight times, the instances stacked north to south and abutting on their long
+north and south edges, which carry no pins. The die is 314.01 x 91.26 um. Every second instance is mirrored
+about its vertical axis (orientation FN), which keeps the gate direction of the FinFET cells. The east edge of
+one instance then faces the same side of the stack as the west edge of the next, and each ring hop runs along
+that side over about one instance height, from ring out at the north end of the east edge to ring in at the
+north end of the next west edge. Without the mirroring the hop would have to pass around the stack, because
+the top can route nothing over an instance.
+
+Pins
+----
+
+Signal pins are on M4 and M6 at the die edge, 0.4 um deep. The table gives the groups from north to south,
+and ``handoff/precoder_node_pins.txt`` lists every pin with its edge, order, layer and centre, in the order of
 ``flow/pin_order.tcl``.
 
-Signals use M1 to M7. M8 and M9 belong to the chip grid, which feeds the block's M7 supply straps where its M8
-straps cross them.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
-
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other, and ``clk`` must run at least
-three times as fast as ``pclk``. ``rst_n`` must be held low for at least 64 ``clk`` cycles and ``presetn`` for
-at least 4 ``pclk`` cycles. Either may be applied alone.
+   * - Edge
+     - Pins, north to south
+     - y (um)
+   * - west
+     - ``ring_in_ready``, ring in (``ring_in_valid`` to ``ring_in_data``)
+     - 89.68 to 46.24
+   * - west
+     - ``rst_n``, ``clk``, ``pclk``, ``presetn``
+     - 45.90 to 45.13
+   * - west
+     - APB (``psel`` to ``pslverr``)
+     - 44.89 to 25.74
+   * - west
+     - ``scan_enable``, ``scan_in``, ``scan_out``
+     - 25.55 to 17.36
+   * - west
+     - ``channel_ready``, channel load (``channel_valid``, ``channel_data``)
+     - 17.15 to 1.60
+   * - east
+     - ``ring_out_ready``, ring out (``ring_out_valid`` to ``ring_out_data``)
+     - 89.68 to 44.70
+   * - east
+     - ``tx_ready``, transmit out (``tx_valid`` to ``tx_data``)
+     - 44.37 to 1.60
 
 Ring neighbours
----------------
+~~~~~~~~~~~~~~~
 
 Each neighbour drives its ready from a register and registers the ready that it receives, and must take up to
 two beats after it lowers its own ready. Transmit vectors carry their index (``tx_index``), so the IFFT can
 place each one by its subcarrier and see a lost vector.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other. ``clk`` must run at least three
+times as fast as ``pclk``, because the crossings between them rest on it. The chip tree ends at each clock
+pin, and the insertion delay from the pin to the block's registers and macros is in the timing models as the
+minimum and maximum clock tree path, with the 5% on-chip variation of the block's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+   * - ``clk``
+     - west, y = 45.61 um, M4
+     - 351.7 to 567.1
+     - 237.8 to 398.7
+   * - ``pclk``
+     - west, y = 45.37 um, M4
+     - 101.2 to 182.5
+     - 73.5 to 154.2
+
+The figures are those of the rising edge in the models of the run 11 database (commit 6090feb). The spread
+within ``clk`` holds the on-chip variation and the block's own skew, which is still open at 136.0 ps at SS
+against 80 ps.
+
+Resets
+------
+
+``rst_n`` must be held low for at least 64 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles.
+Either may be applied alone. Each is asynchronous at its pin and passes a two-flop synchronizer in its own
+domain, so the synchronized reset follows the pin by two to three cycles of its clock at both edges.
 
 Register access sequences
 -------------------------
@@ -51,12 +113,75 @@ reads its reset value. While ``STATUS.compute_reset`` is set, the counters read 
 is dropped and ``LOAD_START`` is refused. A load that the ``clk`` domain had already taken before a reset of
 the ``pclk`` domain runs to its end, and ``load_busy`` stays set until it has.
 
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the block's vertical M7 straps, 0.544 um wide, from y = 1.071 to 90.189 um.
+The chip grid feeds them with its M8 straps, taken as every 10.8 um from y = 2.08 um, so each strap has nine
+feed points and each net 261. ``signoff/power_sources.toml`` lists the feed points, and sign-off's IR
+analysis feeds the block there and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M7 straps
+     - Centres (um)
+   * - ``VDD``
+     - 29
+     - x = 2.944 + 10.8 k, k = 0 to 28
+   * - ``VSS``
+     - 29
+     - x = 2.080 + 10.8 k, k = 0 to 28
+
+The block's share of the chip's IR budget is a static drop of 3% of the supply on each rail, counted from the
+feed points, so the chip grid must bring the supply to the M8 crossings within the rest of the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT, workload
+     - Value
+     - Source
+   * - power
+     - 99.9 mW, of which 66.7 mW in the macros
+     - ``make handoff``, run 11 database
+   * - power at sign-off
+     - 100.0 mW, of which 66.7 mW in the macros
+     - sign-off, run 11
+   * - current through the feed points
+     - 142.7 mA on each net at 0.70 V
+     - ``make handoff``, run 11 database
+   * - worst static drop, ``VDD`` and ``VSS``
+     - 17.1 mV (2.44%) and 17.6 mV (2.51%)
+     - ``make handoff``, run 11 database
+
+The power comes from the bench's workload run (``+test=workload``) on the final netlist, simulated without
+delays by ``scripts/workload_saif.py``, whose SAIF gives the activity of every pin. ``scripts/current_map.tcl``
+reads it with the extracted parasitics and the ``func`` constraints at TT, adds the specification's macro
+power (4 mW for each ``fakeram_256x64`` and ``fakeregfile_128x64``, 6 mW for each ``fakeram_256x128``) and
+solves each net with the feed points as its only sources. The current map
+``precoder_node_current.csv`` gives the current drawn at each feed point, one row for each net and point
+(``net``, ``layer``, ``x_um``, ``y_um``, ``current_ma``), and both nets add up to the block's power. Each
+feed point is moved to the nearest node of the solver's strap, at most 0.43 um away.
+
+Keep-outs
+---------
+
+The abstract obstructs M1 to M7 and the threshold-voltage layers over the whole die outline, pin layers
+included, so the top places and routes nothing over an instance below M8. M8 and M9 belong to the chip grid.
+A solid obstruction was chosen over an abstract of the block's own shapes, which would leave gaps for the
+top's router without the spacing context of the wires around them. The block's supply metal stays inside the
+core, at least 1.07 um from the die edge, so abutting instances share no rail and are joined only by the chip
+grid.
+
 Hand-off
 --------
 
-The hand-off views are made from the routed database by ``flow/handoff.tcl`` and then by
-``flow/handoff_model.tcl``, which runs once for each corner. They are placed in ``build/flow/handoff`` and
-checked by ``scripts/check_handoff.py``.
+``make handoff`` makes the views from the final database into ``build/flow/handoff`` and checks them with
+``scripts/check_handoff.py``. The abstract, both timing models and the pin order are also kept in
+``handoff/``, each beginning with a line that names its generator, and sign-off checks that they equal the
+views just built.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +194,10 @@ checked by ``scripts/check_handoff.py``.
      - copied from the flow's final GDS
    * - abstract
      - ``precoder_node.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/handoff.tcl``
+   * - pin order
+     - ``precoder_node_pins.txt``
+     - ``flow/handoff.tcl``, from the database's pins
    * - netlist
      - ``precoder_node.v``
      - ``write_verilog``, with tap, decap and filler cells left out
@@ -78,13 +206,19 @@ checked by ``scripts/check_handoff.py``.
      - OpenRCX with the platform's extraction rules
    * - timing models
      - ``precoder_node_SS.lib``, ``precoder_node_FF.lib``
-     - ``write_timing_model``, in a session of its own for each corner
+     - ``write_timing_model`` in ``flow/handoff_model.tcl``, in a session of its own for each corner
    * - constraints
      - ``precoder_node.sdc``
      - ``write_sdc`` of the ``func`` constraints as signed off
    * - model constraints
      - ``precoder_node_SS.model.sdc``, ``precoder_node_FF.model.sdc``
      - ``write_sdc`` in each model's session
+   * - power and current map
+     - ``precoder_node_power.txt``, ``precoder_node_current.csv``
+     - ``scripts/workload_saif.py`` and ``scripts/current_map.tcl``
+
+GDS, netlist, SPEF and the current map are not kept in the repository. To renew the kept views after a run,
+the four files are copied from ``build/flow/handoff`` to ``handoff/``.
 
 Corners
 ~~~~~~~
@@ -105,18 +239,7 @@ Corners
      - 0.77 V
      - 0 C
 
-The kit has one set of extraction rules, so both SPEF files contain the same parasitics. The three macros
-have a typical view only (0.7 V, 25 C), which serves both corners with a cell derate of 0.90 early and 1.10
-late. Every figure that rests on a macro's timing is therefore an estimate.
-
-Abstract
-~~~~~~~~
-
-Signal pins are on M4 and M6 at the west and east edges. ``VDD`` and ``VSS`` are pins on the block's M7
-straps, 0.544 um wide at a pitch of 10.8 um, where the chip grid's M8 straps connect. Each layer from M1 to
-M7 is obstructed over the whole core, pin layers included, so the top routes nothing over the block below M8.
-A solid obstruction was chosen over an abstract of the block's own shapes, which would leave gaps for the
-top's router without the spacing context of the wires around them.
+The kit has one set of extraction rules, so both SPEF files contain the same parasitics.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -131,7 +254,7 @@ with three changes:
 * ``scan_enable`` is left free, so that the scan paths keep their arcs.
 
 The on-chip variation derates of the ``func`` constraints (5% on every cell and net, 10% on the macros)
-are kept inside the models, so the top must not derate the block's cell again.
+are kept inside the models, so the top must not derate the block's cells again.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +287,13 @@ load, derates, port budgets and exceptions. Each port budget counts from a regis
 the mean of its clock and names that register's clock pin as its reference pin, so the budgets apply with the
 netlist and SPEF rather than with the timing models. The ``shift`` mode is not written as a view.
 
-Open items
-~~~~~~~~~~
+Limits of the views
+-------------------
 
-The current map for IR analysis at the top is not yet among the views. The block's own IR analysis at
-sign-off gives the current of each segment and pin of ``VDD`` and ``VSS``, with the macros' power taken
-from their estimates in the specification. When the source database has no detailed routing,
-``flow/handoff.tcl`` writes no SPEF, the models rest on global-route estimates, and the check fails.
+The three macros have a typical view only (0.7 V, 25 C), which serves both corners with a cell derate of 0.90
+early and 1.10 late, and their power is Liberty's typical figure plus the specification's estimate. Every
+timing figure that rests on a macro, the power, the current map and the drop are therefore estimates. The
+activity comes from a simulation without delays, so glitch power is left out, and the map is static, with
+no current density or dynamic drop. The feed points follow an assumed chip grid (M8 every 10.8 um from
+y = 2.08 um), so the map must be made again if the chip grid moves its straps. When the source database has no detailed routing, ``flow/handoff.tcl`` writes no SPEF, the models rest on
+global-route estimates, and the check fails.

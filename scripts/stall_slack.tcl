@@ -16,14 +16,21 @@ proc data_pins {patterns} {
 }
 
 # groups, each a name, its source registers and its endpoints
+# The pipeline's clock gates are held open while the synchronized reset is asserted, so the output
+# register of the reset synchronizer starts enable paths just as the ready and freeze copies do.
 set copies [get_cells -quiet {ring_ready_copy*_reg tx_ready_copy*_reg freeze_copy*_reg}]
+set resets [get_cells -quiet clk_reset.second_stage*_reg]
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 set memories [get_cells -quiet -filter "ref_name =~ fake*" *]
+set gate_enables [pins_named $gates ENA]
+set macro_enables [pins_named $memories {ce_in we_in ren_in wen_in}]
 set groups [list \
-    ready_to_clock_gates $copies [pins_named $gates ENA] \
-    ready_to_memories $copies [pins_named $memories {ce_in we_in ren_in wen_in}] \
+    ready_to_clock_gates $copies $gate_enables \
+    ready_to_memories $copies $macro_enables \
     ready_to_valids $copies [get_ports -quiet {ring_out_valid tx_valid}] \
     ready_to_registers $copies [pins_named [all_registers -cells] D] \
+    reset_to_clock_gates $resets $gate_enables \
+    reset_to_memories $resets $macro_enables \
     residual_chunk_stage [get_cells -quiet {buffer.chunk*_reg}] \
         [data_pins {lanes*.updates.load*.value*_reg lanes*.updates.tag_first_reg lanes*.updates.tag_second_reg}] \
     lane_sum_stage [get_cells -quiet {lanes*.products.lane_sum*_reg}] [data_pins {scaler.real_terms*_reg scaler.imaginary_terms*_reg}] \
@@ -32,13 +39,36 @@ set groups [list \
         [data_pins {lanes*.products.field_copy*_reg lanes*.products.hit_copy*_reg scaler.part_copy*_reg}] \
     lane_residual_stage [get_cells -quiet {lanes*.updates.residual_out*_reg}] [data_pins {ports.residual_copy*_reg}]]
 
+# classes of the summary table, each a name, its endpoints' kind, its source registers and its endpoints
+set classes {}
+foreach stem {ring_ready_copy tx_ready_copy freeze_copy} {
+    set registers [get_cells -quiet ${stem}*_reg]
+    lappend classes $stem "clock-gate enables" $registers $gate_enables
+    lappend classes $stem "macro enables" $registers $macro_enables
+}
+lappend classes reset "clock-gate enables" $resets $gate_enables
+lappend classes reset "macro enables" $resets $macro_enables
+foreach {name sources endpoints} $groups {
+    if {[regexp {^(residual_chunk|lane_sum|step|channel_word)_stage$} $name -> stem]} {
+        lappend classes $stem "wire stage" $sources $endpoints
+    }
+}
+
 # ready and freeze copies
 # The RTL keeps a copy for every section of the strip, which synthesis may merge into one.
 set found {}
 foreach stem {ring_ready_copy tx_ready_copy freeze_copy} {
     lappend found "[llength [get_cells -quiet ${stem}*_reg]] $stem"
 }
-put "Ready and freeze copies in the netlist: [join $found {, }]\n"
+put "Ready and freeze copies in the netlist: [join $found {, }]"
+
+# reset synchronizer output
+if {[llength $resets]} {
+    put "Reset synchronizer output registers in the netlist: [llength $resets] ([join [lsort [lmap cell $resets {get_full_name $cell}]] {, }])\n"
+} else {
+    miss "no reset synchronizer output register (clk_reset.second_stage*_reg) is in the netlist"
+    put ""
+}
 
 # exceptions in the loaded constraints
 # The constraints are written out with every object resolved, and each exception is read back from there.
@@ -198,18 +228,13 @@ proc stage_driver {pin} {
     return ""
 }
 
-put "Worst slack (ps) of each group, setup at SS and hold at FF\n"
-put [format "%-22s %7s %9s %8s %10s %10s  %s" group sources endpoints reached "setup SS" "hold FF" "worst setup endpoint, worst hold endpoint"]
-set details {}
-set logic_notes {}
-foreach {name sources endpoints} $groups {
-    if {![llength $sources] || ![llength $endpoints]} {
-        miss "$name matches [llength $sources] sources and [llength $endpoints] endpoints"
-        continue
+# worst setup at SS and hold at FF, one path per endpoint
+# A path end lasts only until the next search, so its figures and report are taken at once. Returns the
+# endpoints reached, both slacks and both worst endpoints; with a details variable, also the paths.
+proc worst_slack {name sources endpoints {details_name ""}} {
+    if {$details_name ne ""} {
+        upvar $details_name details
     }
-
-    # worst setup at SS and hold at FF, one path per endpoint
-    # A path end lasts only until the next search, so its figures and report are taken at once.
     set reached {}
     set cells {}
     set worst_points {}
@@ -250,12 +275,28 @@ foreach {name sources endpoints} $groups {
         }
         lappend cells [format "%.1f" $slack]
         lappend worst_points $endpoint
-        sta::redirect_string_begin
-        sta::report_path_end $end
-        lappend details "$name, worst $kind at $corner\n[string trimright [sta::redirect_string_end]]"
+        if {$details_name ne ""} {
+            sta::redirect_string_begin
+            sta::report_path_end $end
+            lappend details "$name, worst $kind at $corner\n[string trimright [sta::redirect_string_end]]"
+        }
     }
+    return [dict create reached $reached cells $cells points $worst_points]
+}
+
+put "Worst slack (ps) of each group, setup at SS and hold at FF\n"
+put [format "%-22s %7s %9s %8s %10s %10s  %s" group sources endpoints reached "setup SS" "hold FF" "worst setup endpoint, worst hold endpoint"]
+set details {}
+set logic_notes {}
+foreach {name sources endpoints} $groups {
+    if {![llength $sources] || ![llength $endpoints]} {
+        miss "$name matches [llength $sources] sources and [llength $endpoints] endpoints"
+        continue
+    }
+    set result [worst_slack $name $sources $endpoints details]
+    set reached [dict get $result reached]
     put [format "%-22s %7d %9d %8d %10s %10s  %s" $name [llength $sources] [llength $endpoints] [dict size $reached] \
-        {*}$cells [join $worst_points {, }]]
+        {*}[dict get $result cells] [join [dict get $result points] {, }]]
 
     # every stage endpoint reached from a source register, and any logic on the way
     if {[string match *_stage $name]} {
@@ -305,9 +346,9 @@ if {[llength $left]} {
     error "[llength $left] exceptions are left after their removal, the first: [lindex $left 0]"
 }
 
-set touched 0
-foreach {name sources endpoints} $groups {
-    if {![llength $sources] || ![llength $endpoints]} continue
+# exceptions that join the named part of the sources to that of the endpoints
+proc applied_exceptions {sources endpoints} {
+    set applied {}
     foreach entry $exception_scan::found {
         set from [named_part [dict get $entry from] $sources source]
         set to [named_part [dict get $entry to] $endpoints endpoint]
@@ -317,13 +358,43 @@ foreach {name sources endpoints} $groups {
             lappend through -through $objects
         }
         if {[llength [find_timing_paths -from $from {*}$through -to $to -unconstrained -path_delay min_max -group_path_count 1]]} {
-            miss "$name: [exception_text $entry] applies to its paths"
-            incr touched
+            lappend applied $entry
         }
+    }
+    return $applied
+}
+
+set touched 0
+foreach {name sources endpoints} $groups {
+    if {![llength $sources] || ![llength $endpoints]} continue
+    foreach entry [applied_exceptions $sources $endpoints] {
+        miss "$name: [exception_text $entry] applies to its paths"
+        incr touched
     }
 }
 if {!$touched} {
     put "\nNo exception applies to a path of these groups."
+}
+
+# summary by class, with every exception removed
+put "\nWorst slack (ps) of each class with every exception removed, setup at SS and hold at FF\n"
+put [format "%-16s %-19s %9s %8s %10s %10s %11s" class endpoints count reached "setup SS" "hold FF" exceptions]
+foreach {name kind sources endpoints} $classes {
+    if {![llength $sources] || ![llength $endpoints]} {
+        miss "$name to $kind matches [llength $sources] sources and [llength $endpoints] endpoints"
+        put [format "%-16s %-19s %9d %8s %10s %10s %11s" $name $kind [llength $endpoints] none none none none]
+        continue
+    }
+    set applied [applied_exceptions $sources $endpoints]
+    foreach entry $applied {
+        miss "$name to $kind: [exception_text $entry] applies to its paths"
+    }
+    set result [worst_slack "$name to $kind" $sources $endpoints]
+    if {![dict size [dict get $result reached]]} {
+        miss "$name reaches none of its $kind"
+    }
+    put [format "%-16s %-19s %9d %8d %10s %10s %11d" $name $kind [llength $endpoints] \
+        [dict size [dict get $result reached]] {*}[dict get $result cells] [llength $applied]]
 }
 
 # logic in the wire stages

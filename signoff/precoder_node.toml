@@ -88,3 +88,20 @@ scheme = "qualified"
 from = ["registers.load_first*", "registers.load_count*"]
 to = ["channels.first_group*", "channels.group_count*"]
 reason = "the group fields are held while the load request is up, and clk takes them in the idle state once its synchronized request has risen"
+
+# committed hand-off views, against those that make handoff has just built
+[[rebuilt]]
+committed = "handoff/precoder_node.lef"
+built = "build/flow/handoff/precoder_node.lef"
+
+[[rebuilt]]
+committed = "handoff/precoder_node_SS.lib"
+built = "build/flow/handoff/precoder_node_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/precoder_node_FF.lib"
+built = "build/flow/handoff/precoder_node_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/precoder_node_pins.txt"
+built = "build/flow/handoff/precoder_node_pins.txt"

@@ -17,8 +17,8 @@ proc centre_of {inst} {
 
 # macro clock drivers
 # A macro clock pin loads 25 fF, and two of them on one leaf buffer behind a long wire gave 245 ps of
-# slew at TT. Each macro gets a buffer of its own beside its clock pins, which the tree then takes as
-# one small sink.
+# slew at TT. Each macro gets a BUFx16f of its own beside its clock pins, which the tree then takes as
+# one small sink; a BUFx12f left 60.3 ps at TT on a register file's two pins.
 set macro_drivers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     set step [expr {[$inst getOrient] eq "MY" ? 2.0 : -2.0}]
     set x [expr {[microns $sum_x] / [llength $pins] + $step}]
     set y [expr {[microns $sum_y] / [llength $pins]}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
         -buffer_name macro_clock_$macro_drivers -net_name macro_clock_net_$macro_drivers
     incr macro_drivers
 }

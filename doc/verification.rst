@@ -152,7 +152,7 @@ Bench runs
 The bench also checks on every cycle that no valid follows an edge at which the node's sampled ready was low
 without a high sample at the edge before, and that ``ring_in_ready`` is low during reset. A watchdog ends
 every run that stops making progress. A checker bound into every update lane follows the residual loop in
-every run (below).
+every bench case, in a run of its own (below).
 
 Bench
 -----
@@ -225,7 +225,7 @@ load      ``channel_ready`` high only in an armed load and at most two cycles af
 APB       ``pslverr`` per the register map, ``pready`` high in access phases outside reset, ``prdata`` zero
           outside read access phases, counters equal to ``counters.hex`` at the end
 loop      in each update lane, every residual read again for the next antenna returns its update, and that
-          read begins at most 18 advancing cycles after the read before it
+          read begins at most 18 advancing cycles after the read before it (``tb/run_loop_check.sh``)
 watchdog  50,000 ``clk`` cycles with no beat, channel word or APB transfer
 ========  ===================================================================================================
 
@@ -298,8 +298,10 @@ cycle in turn, and the ``presetn`` sweep of the load request covers the same sta
 Residual loop
 ~~~~~~~~~~~~~
 
-The bench file binds ``residual_loop_check`` into every ``update_lane``, so it runs in every RTL run of the
-bench and in coverage. It counts the cycles in which the lane advances. In each of them it takes the residual
+``tb/residual_loop_check.sv`` binds ``residual_loop_check`` into every ``update_lane``. Sign-off does not let
+its bench reach inside the design, so ``tb/run_loop_check.sh`` builds the bench with the checker in
+Verilator and runs every case of the bench, and CI runs it beside sign-off's bench. The checker is not part
+of the sign-off bench or of coverage. It counts the cycles in which the lane advances. In each of them it takes the residual
 that the lane reads for the inner product (ring place 0), the residual being updated (place
 ``WRITE_STAGE``) with its new value, and the value that a new vector's user replaces (the last place).
 Residuals are followed by value, and a value that two residuals hold at the same time, such as the zeros of
@@ -595,9 +597,9 @@ These are known gaps of the verification as it stands. Each is still open.
 
 * Sign-off still counts the ``read_pending`` mutant as a survivor, because its own proof does not decide
   it. The proof above is the project's, at 3 lanes only.
-* The loop check, the counter bench and the proof run on the RTL only. Gate-level simulation and the mutant
-  runs simulate flat netlists, in which the bind finds no update lane, and sign-off runs neither the counter
-  bench nor the proof. A mutant in the counters' high bits, in their saturation or in the ``pclk`` copies
+* The loop check, the counter bench and the proof run on the RTL only, in CI beside sign-off. Gate-level
+  simulation and the mutant runs simulate flat netlists, in which the bind finds no update lane, and
+  sign-off runs neither the loop check, the counter bench nor the proof. A mutant in the counters' high bits, in their saturation or in the ``pclk`` copies
   beyond ``DISCARD_COUNT`` survives the main bench and is caught only by the counter bench.
 * No case reads a counter copy taken while the counter changes, so the survivor of the second draw above
   stands.

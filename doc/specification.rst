@@ -376,7 +376,8 @@ of the strip: the root at the pin, a centre buffer on the boundary of lanes 0 an
 outer boundaries of the lane zone, and four taps, one for each section. The lane taps stand at the centres
 of their sections, 247 um of wire from the root along the trunk. The west section has no rows between its
 macros, so its tap stands in the port band, 27 um further out. Trunk buffers are placed from the core box,
-fixed, routed with twice the width and spacing and kept out of repair.
+fixed, routed at twice the spacing and kept out of repair. Twice the width as well left violations on M5
+that the router could not mend.
 
 A clock gate whose registers lie in more than one section is cloned, one clone for each section on the
 same clock, enable and test enable, and each section's registers move to their clone. Fewer than 20

@@ -204,14 +204,16 @@ for {set section 0} {$section < 4} {incr section} {
     puts $report [format "tap %d at x %.1f um: %d sinks" $section [microns [lindex [centre_of [$block findInst clk_trunk_tap$section]] 0]] $count]
 }
 
-# trunk buffers legal and fixed, trunk nets on wide wires and out of repair
+# trunk buffers legal and fixed, trunk nets at double spacing and out of repair
 detailed_placement
 foreach inst $trunk_insts {
     lassign [centre_of $inst] x y
     puts $report [format "trunk %-16s at %6.1f %5.1f um" [$inst getName] [microns $x] [microns $y]]
     $inst setPlacementStatus FIRM
 }
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Twice the width left 18 Rect Only violations on M5 that the router could not mend, so the rule only
+# doubles the spacing.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
     if {[string match clk_trunk_tap* [$net getName]]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -108,3 +108,17 @@ Balancing on global-route parasitics was tried in the global-route stage and sto
 not needed, so that stage only reports the branch arrivals. The worst setup path after the tree is the
 synchronized reset into a clone's enable (+16.7 ps at SS), whose OR gate stands with the original gate in
 the east; timing repair at global route took it to +23.1 ps. The routed result is run 13.
+
+Routed, run 13
+--------------
+
+``make signoff`` from a fresh clone of commit 7c30afb routed the block to ``final.odb`` and GDS. The first
+attempt at double-width trunk wires left 18 Rect Only violations on M5 in detailed routing and was stopped;
+the rule now doubles the spacing only. On the routed block: setup WNS +14.7 ps at SS and +293.5 ps at FF,
+hold +12.6 ps at SS and +9.8 ps at FF (``17_final`` timing), and 36.3 ps of ``clk`` register spread on the
+extracted design at the ECO stage (288.9 to 325.2 ps), with the macros 98 to 141 ps ahead of the register
+mean. The run then stopped in ``make handoff``: Verilator rejects the final netlist in
+``scripts/workload_saif.py``, because each trunk buffer and its output net share a name
+(``clk_trunk_tap0``). The whole sign-off, the hand-off views and ``make checks`` did not run. A second flow
+run beside it in ``build/flow`` was ended by the kernel's out-of-memory killer during its ECO stage's
+detailed route, with two detailed routes of about 24 GB each in 47 GB.

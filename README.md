@@ -8,10 +8,15 @@ the step to the antenna's transmit sample and subtracts step times column from t
 forwards. After a vector's second sweep the samples go to the IFFT. Three user lanes process one vector every
 64 cycles (15.6 M vectors/s against 11.5 M needed).
 
-The design is **not signed off**. The block is routed to GDS and the whole sign-off has run on it in both modes
-at every corner (run 11 of the run table, commit 6090feb). The result is SIGNOFF OPEN (28 checks passed, `clocks` open), with the misses that
-`signoff/pending` lists: clock pin slew of 250.6 ps at TT on 92 pins against 60, two port registers 54.1 ps after the mean against 50, skew within `clk` of 136.0 ps against 80, the merged ready copies and the current map for integration. The clock trunk along the lane zone and the lane order of the floorplan are
-not built.
+The design is **not signed off**. Commit 7c30afb rebuilt the clock structure (sections, cloned clock gates,
+a trunk from the west pin, graded branch balance, scan chains ordered by clock leaf) and the layout from a
+fresh clone to `final.odb` and GDS (run 13, records in `runs/11_clock_structure.rst`). On that routed
+block, setup WNS in `func` is +14.7 ps at SS and +293.5 ps at FF, hold +12.6 ps at SS and +9.8 ps at FF,
+and the `clk` register spread on the extracted design is 36.3 ps at SS against 80 (run 11: 136.0 ps). The
+`make signoff` of that run stopped in `make handoff`: the workload simulation for the current map
+(`scripts/workload_saif.py`) does not compile the new netlist, whose trunk nets are named like the trunk
+buffers, so the hand-off views, the whole sign-off and release 1.0 have not run on it. The figures in the
+table below are those of run 11 unless a row names run 13.
 
 ![routed layout](runs/routed.png)
 

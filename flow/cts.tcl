@@ -155,13 +155,13 @@ set half [expr {$centre_x - [lindex $edges 1]}]
 set quarter [expr {$half / 2.0}]
 set trunk [list \
     root [expr {[microns [$core xMin]] + 1.0}] clk \
-    centre $centre_x trunk_root \
-    west [expr {$centre_x - $half}] trunk_centre \
-    east [expr {$centre_x + $half}] trunk_centre \
-    tap0 [expr {[microns [$core xMin]] + 4.0}] trunk_west \
-    tap1 [expr {$centre_x - $half + $quarter}] trunk_west \
-    tap2 [expr {$centre_x + $half - $quarter}] trunk_east \
-    tap3 [expr {$centre_x + $half + $quarter}] trunk_east]
+    centre $centre_x root \
+    west [expr {$centre_x - $half}] centre \
+    east [expr {$centre_x + $half}] centre \
+    tap0 [expr {[microns [$core xMin]] + 4.0}] west \
+    tap1 [expr {$centre_x - $half + $quarter}] west \
+    tap2 [expr {$centre_x + $half - $quarter}] east \
+    tap3 [expr {$centre_x + $half + $quarter}] east]
 
 # clk sinks by section, before the trunk takes the port's net
 set sinks_by_section [dict create]
@@ -181,9 +181,10 @@ foreach {name x input} $trunk {
     if {$input eq "clk"} {
         [$inst findITerm A] connect $clk_net
     } else {
-        [$inst findITerm A] connect [$block findNet clk_$input]
+        [$inst findITerm A] connect [$block findNet clk_trunk_net_$input]
     }
-    set net [odb::dbNet_create $block clk_trunk_$name]
+    # A net named as its driver would clash in a Verilog netlist, where instances and nets share one name space.
+    set net [odb::dbNet_create $block clk_trunk_net_$name]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend trunk_insts $inst
@@ -191,7 +192,7 @@ foreach {name x input} $trunk {
 }
 set tap_nets {}
 for {set section 0} {$section < 4} {incr section} {
-    set net [$block findNet clk_trunk_tap$section]
+    set net [$block findNet clk_trunk_net_tap$section]
     lappend tap_nets [$net getName]
     set count 0
     if {[dict exists $sinks_by_section $section]} {
@@ -215,7 +216,7 @@ foreach inst $trunk_insts {
 # doubles the spacing.
 create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
-    if {[string match clk_trunk_tap* [$net getName]]} continue
+    if {[string match clk_trunk_net_tap* [$net getName]]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
     $net setDoNotTouch true
 }

@@ -80,7 +80,9 @@ if {$parasitics eq "spef"} {
     read_sdc $layout_sdc
 
     # drivers without parasitics
-    # An input port without loads has no wire to extract, so it is counted apart.
+    # An input port or a cell output without loads has no wire to extract, so each is counted apart. The
+    # kept freeze copies leave six such cells: an inverter that rebuilds a copy's Q from the scan flop's QN,
+    # whose output nobody reads (run 13).
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
@@ -89,6 +91,7 @@ if {$parasitics eq "spef"} {
     }
     set block [ord::get_db_block]
     set unused 0
+    set loadless {}
     set unannotated {}
     foreach name [split [string trim $names] \n] {
         set name [string trim $name]
@@ -102,12 +105,14 @@ if {$parasitics eq "spef"} {
         }
         if {$port ne "NULL" && ($net eq "NULL" || ![llength [$net getITerms]])} {
             incr unused
+        } elseif {$port eq "NULL" && ($net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]))} {
+            lappend loadless $name
         } else {
             lappend unannotated $name
         }
     }
-    if {[llength $unannotated] + $unused != $count} {
-        error "report_parasitic_annotation counts $count unannotated drivers but names [expr {[llength $unannotated] + $unused}]"
+    if {[llength $unannotated] + [llength $loadless] + $unused != $count} {
+        error "report_parasitic_annotation counts $count unannotated drivers but names [expr {[llength $unannotated] + [llength $loadless] + $unused}]"
     }
     if {[llength $unannotated]} {
         miss "[llength $unannotated] drivers have no parasitics: [join [lrange $unannotated 0 9] {, }]"
@@ -115,7 +120,11 @@ if {$parasitics eq "spef"} {
     if {$partial > 0} {
         miss "$partial drivers have parasitics on part of their net only"
     }
-    set parasitics_text "extracted, [join $spef_files {, }] ($unused input ports without loads have none)"
+    set parasitics_text "extracted, [join $spef_files {, }] ($unused input ports and [llength $loadless] cell outputs without loads have none"
+    if {[llength $loadless]} {
+        append parasitics_text ": [join [lrange $loadless 0 9] {, }]"
+    }
+    append parasitics_text ")"
 } else {
     read_sdc $layout_sdc
     source [file join $platform_dir setRC.tcl]

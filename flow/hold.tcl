@@ -45,6 +45,81 @@ remove_fillers
 # of 20 ps asked for 8,691 buffers and overflowed the incremental global route (GRT-0232), so it is 5 ps.
 repair_design
 repair_timing -hold -hold_margin 5
+
+# slew on the extracted wires
+# On a routed database repair_design finds slew misses but sees no wire parasitics (EST-0027) and cannot
+# mend them: in the release run it left channels.staged_data[17]_reg/QN driving 23 fF over 48 um, 335 ps at
+# SS against 320 ps. Every pin above 95% of the limit at either corner, so that rerouting stays within it,
+# puts its net on a buffer beside the net's driver, which takes the loads more than 10 um from the driver
+# (every load where none is that far). The buffer is a BUFx4f, or the driver's own cell where that is a
+# buffer of x4 or more, so that the split never weakens a net. The reroute below routes both halves. The tighter
+# limit holds in this session only, and a report line that does not parse stops the stage. The limit is the
+# kit's Liberty default, 320 ps, which sign-off applies.
+set_max_transition [expr {0.95 * 320.0}] [current_design]
+set slew_nets [dict create]
+foreach corner [dict keys $corners] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -corner $corner -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name]} {
+            error "16_hold: slew report line not understood: $line"
+        }
+        set pin [get_pins [string map {\[ \\\[ \] \\\]} $name]]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+            puts "16_hold: slew at $name left to sign-off: its net is a clock net, fixed or missing"
+            continue
+        }
+        dict set slew_nets [$net getName] $net
+    }
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {0.5 * ([$box xMin] + [$box xMax])}] [expr {0.5 * ([$box yMin] + [$box yMax])}]
+}
+set slew_buffers 0
+dict for {name net} $slew_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {set driver $iterm} elseif {[$iterm isInputSignal]} {lappend loads $iterm}
+    }
+    if {$driver eq "" || ![llength $loads]} {
+        puts "16_hold: slew on net $name left to sign-off: no cell drives it or nothing loads it"
+        continue
+    }
+    lassign [pin_centre $driver] dx dy
+    set far {}
+    set by_distance {}
+    foreach iterm $loads {
+        lassign [pin_centre $iterm] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > 10.0 * $dbu} {lappend far $iterm}
+        lappend by_distance [list $distance $iterm]
+    }
+    if {![llength $far]} {set far $loads}
+    set cell BUFx4f_ASAP7_75t_R
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^BUFx(\d+)} $master -> size] && $size >= 4} {
+        # A buffer as strong as the driver that took every load would only add a stage: it takes the
+        # farther half of the loads instead.
+        set cell $master
+        if {[llength $far] == [llength $loads]} {
+            set sorted [lsort -real -index 0 $by_distance]
+            set far [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
+        }
+    }
+    set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
+        -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
+    puts "16_hold: net $name from $master, [llength $far] of [llength $loads] loads on slew_buffer_$slew_buffers ($cell)"
+    incr slew_buffers
+}
+puts "16_hold: $slew_buffers slew buffers"
 detailed_placement
 check_placement -verbose
 

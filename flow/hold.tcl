@@ -112,8 +112,8 @@ dict for {name net} $slew_nets {
             set far [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $pair 1}]
         }
     }
-    set pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell $cell -load_pins $pins \
+    set load_pins [lmap iterm $far {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell $cell -load_pins $load_pins \
         -location [list [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]] \
         -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
     puts "16_hold: net $name from $master, [llength $far] of [llength $loads] loads on slew_buffer_$slew_buffers ($cell)"

@@ -68,16 +68,18 @@ minimum and maximum clock tree path, with the 5% on-chip variation of the block'
      - Insertion at FF (ps)
    * - ``clk``
      - west, y = 45.61 um, M4
-     - 351.7 to 567.1
-     - 237.8 to 398.7
+     - 214.4 to 388.8
+     - 153.8 to 262.6
    * - ``pclk``
      - west, y = 45.37 um, M4
-     - 101.2 to 182.5
-     - 73.5 to 154.2
+     - 46.2 to 52.5
+     - 30.6 to 35.3
 
-The figures are those of the rising edge in the models of the run 11 database (commit 6090feb). The spread
-within ``clk`` holds the on-chip variation and the block's own skew, which is still open at 136.0 ps at SS
-against 80 ps.
+The figures are those of the rising edge in the models of run 17, the database that release 1.0 rebuilds. The
+low end of ``clk`` is the eight macros, whose clock pins the block drives about 100 to 140 ps ahead of its
+registers on purpose (hold into the macros, see the specification's clock structure); the registers arrive
+within 44.1 ps of each other at SS and 42.4 ps at FF on the extracted design. The range also holds the 5%
+on-chip variation.
 
 Resets
 ------
@@ -144,17 +146,17 @@ feed points, so the chip grid must bring the supply to the M8 crossings within t
      - Value
      - Source
    * - power
-     - 99.9 mW, of which 66.7 mW in the macros
-     - ``make handoff``, run 11 database
+     - 97.9 mW, of which 66.7 mW in the macros
+     - ``make handoff``, run 17
    * - power at sign-off
-     - 100.0 mW, of which 66.7 mW in the macros
-     - sign-off, run 11
+     - 98.1 mW, of which 66.8 mW in the macros
+     - sign-off, run 17
    * - current through the feed points
-     - 142.7 mA on each net at 0.70 V
-     - ``make handoff``, run 11 database
+     - 139.8 mA on each net at 0.70 V
+     - ``make handoff``, run 17
    * - worst static drop, ``VDD`` and ``VSS``
      - 17.1 mV (2.44%) and 17.6 mV (2.51%)
-     - ``make handoff``, run 11 database
+     - ``make handoff``, run 17
 
 The power comes from the bench's workload run (``+test=workload``) on the final netlist, simulated without
 delays by ``scripts/workload_saif.py``, whose SAIF gives the activity of every pin. ``scripts/current_map.tcl``

@@ -608,8 +608,7 @@ These are known gaps of the verification as it stands. Each is still open.
   that its timing gives.
 * The crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the APB block
   alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request.
-* The gate-level bench, the scan shift simulation and the four-state simulation pass on the final netlist of
-  run 11. They run without delays, so hold on the scan links and the shift period rest on static timing
-  alone, and no capture cycle or ATPG pattern is simulated. The bench of this change was run on that
-  netlist, built as sign-off's gate-level check builds it, from all ones and from one random start (seed 2),
-  and passed. Sign-off's own gate-level check, with three random starts on both netlists, was not run with it.
+* The gate-level bench (sign-off's gate-level check, 24 of 24 items), the scan shift simulation and the
+  four-state simulation pass on the final netlist of run 17. They run without delays, so hold
+  on the scan links and the shift period rest on static timing alone, and no capture cycle or ATPG pattern is
+  simulated.

@@ -128,3 +128,63 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0 (DRC), 0 router
      - 10,205
      - ``10_final_signoff.rst``
+   * - 12
+     - e9086b7
+     - sections, clock gate clones, trunk and branch balance; to global route
+     - +23.1
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 
+     - ``11_clock_structure.rst``
+   * - 13
+     - 7c30afb
+     - routed from a fresh clone; stopped in the hand-off
+     - +14.7
+     - 0
+     - +9.8
+     - 0
+     - 0 router
+     - 
+     - ``11_clock_structure.rst``
+   * - 14
+     - 830fc1b
+     - run 13's database, trunk nets renamed; whole sign-off, SIGNOFF PASS
+     - +14.5
+     - 0
+     - +7.3
+     - 0
+     - 0 (DRC), 0 router
+     - 9,235
+     - ``11_clock_structure.rst``
+   * - 15
+     - 1a50cc2
+     - fresh clone, whole ``make signoff``; SIGNOFF FAIL (one slew pin, views)
+     - +13.8
+     - 0
+     - +7.5
+     - 0
+     - 0 (DRC), 0 router
+     - 9,239
+     - ``11_clock_structure.rst``
+   * - 16
+     - 1a50cc2, trial
+     - no hold repair before the tree; to global route
+     - +6.2
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 
+     - ``11_clock_structure.rst``
+   * - 17
+     - 830cdab
+     - run 15's build from the hold stage, slew buffers; views renewed, SIGNOFF PASS
+     - +9.9
+     - 0
+     - +2.8
+     - 0
+     - 0 (DRC), 0 router
+     - 9,240
+     - ``11_clock_structure.rst``

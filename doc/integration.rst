@@ -75,7 +75,8 @@ minimum and maximum clock tree path, with the 5% on-chip variation of the block'
      - 46.2 to 52.5
      - 30.6 to 35.3
 
-The figures are those of the rising edge in the models of run 17, the database that release 1.0 rebuilds. The
+The figures are those of the rising edge in the models of release 1.0 (runs 17 and 18, which
+gave the same figures). The
 low end of ``clk`` is the eight macros, whose clock pins the block drives about 100 to 140 ps ahead of its
 registers on purpose (hold into the macros, see the specification's clock structure); the registers arrive
 within 44.1 ps of each other at SS and 42.4 ps at FF on the extracted design. The range also holds the 5%

@@ -283,6 +283,17 @@ part in the ECO, fixes and hold stages, which in run 14's history repaired again
 parasitics; where the 5.8 ps come from has not been traced. The latest register is
 ``transmit.overwrite_count[13]_reg`` (391.3 ps at SS), the earliest ``ports.residual_previous[64]_reg``.
 
+Release 1.0, run 18
+-------------------
+
+``make signoff`` ran from a fresh clone of commit d1d44a8 with an empty build folder: 123 minutes on 8
+threads. Sign-off gave ``SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels,
+faults``, with ``rebuilt`` and ``record`` passing against the views and record of run 17, and ``make
+checks`` passed all five checks. All 100 figures of sign-off's report equal run 17's except the bench's
+simulation time, and ``scripts/layout_figures.tcl`` gave the same report, so the flow repeats exactly at 8
+threads. ``signoff run signoff/precoder_node.toml --release`` on that build ended with
+``SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults``.
+
 Hold repair before the tree, run 16 (trial to global route)
 ------------------------------------------------------------
 

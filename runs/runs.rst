@@ -188,3 +188,13 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0 (DRC), 0 router
      - 9,240
      - ``11_clock_structure.rst``
+   * - 18
+     - d1d44a8
+     - release 1.0: fresh clone, whole ``make signoff``; SIGNOFF PASS
+     - +9.9
+     - 0
+     - +2.8
+     - 0
+     - 0 (DRC), 0 router
+     - 9,240
+     - ``11_clock_structure.rst``

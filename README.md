@@ -8,23 +8,32 @@ the step to the antenna's transmit sample and subtracts step times column from t
 forwards. After a vector's second sweep the samples go to the IFFT. Three user lanes process one vector every
 64 cycles (15.6 M vectors/s against 11.5 M needed).
 
-## Status
+## Release 1.0
 
-Run 17 is signed off: `signoff run signoff/precoder_node.toml --record` on the database that the committed
-flow builds (run 15's fresh-clone build, taken on from the hold stage at commit 830cdab) ended with
-`SIGNOFF PASS precoder_node: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and
-`make checks` passed all five of the project's checks. The pending list is empty. Release 1.0 is the
-`make signoff` of this commit from a fresh clone with an empty build folder (run 18); its verdict is added
-here when it has run. The first fresh-clone attempt (run 15, commit 1a50cc2) ended SIGNOFF FAIL on one pin
-over the slew limit and on views that belonged to an older database. Records are in
-`runs/11_clock_structure.rst`.
+Release 1.0 is commit d1d44a8. `make signoff` ran once from a fresh clone of that commit with an empty
+build folder (run 18, 123 minutes on 8 threads): the flow to GDS, the hand-off views, the whole
+sign-off and `make checks`. Sign-off's verdict was
+
+    SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and `make checks` passed all five of the project's checks (layout figures, stall slack, scan shift, four-state
+simulation, floorplan check on the routed design). `signoff run signoff/precoder_node.toml --release` on the
+same build ended with
+
+    SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The pending list is empty. The committed hand-off views and `runs/signoff.csv` come from run 17, the same
+flow on the same commits up to the views, and sign-off's `rebuilt` and `record` checks found run 18 equal to
+them. The first fresh-clone attempt (run 15, commit 1a50cc2) ended SIGNOFF FAIL on one pin over the slew
+limit and on views from an older database; the hold stage's slew buffers (commit 830cdab) mended the first.
+Records are in `runs/11_clock_structure.rst`.
 
 ![routed layout](runs/routed.png)
 
 ## Targets and results
 
-Every figure is from run 17 (commit 830cdab's build): sign-off's report unless the row names `make checks`
-(the project's scripts) or `make handoff`.
+Every figure is from release 1.0 (commit d1d44a8, run 18): sign-off's report unless the row names `make
+checks` (the project's scripts) or `make handoff`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -53,7 +62,7 @@ Every figure is from run 17 (commit 830cdab's build): sign-off's report unless t
 | Scan shift through every chain | pass | 17 chains, no mismatch, macro enables low (`make checks`) | met |
 | Four-state reset simulation | no control output unknown | none after reset (`make checks`) | met |
 | Stall and broadcast slack | >= 0 without exceptions | ready and freeze copies: worst setup +136.4 ps, hold +93.0 ps; reset into gate enables +48.1 ps; wire stages setup +541.5 ps, hold +7.8 ps; no exception on the paths (`make checks`) | met |
-| Hand-off views | LEF, Liberty SS and FF, SPEF, SDC, GDS, pin order, current map | all written, each Liberty in its own session, check passes (`make handoff`); committed views equal to run 17's build | met |
+| Hand-off views | LEF, Liberty SS and FF, SPEF, SDC, GDS, pin order, current map | all written, each Liberty in its own session, check passes (`make handoff`); committed views equal to the release build | met |
 
 Still open, none of them a sign-off item: the block has 3,049 hold cells, a third of run 5's 8,885 rather than
 the small fraction aimed at: 848 come from a hold repair with ideal clocks before the tree, 689 of them on
@@ -81,7 +90,7 @@ It runs the reference model's tests, sign-off of the lock, design, bench, covera
 loop check, the counter bench, the `read_pending` proof, the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
-at commit 830fc1b ("ci: 8 passed, 0 failed", 743 s on seven cores).
+at commit d1d44a8 ("ci: 8 passed, 0 failed", 763 s on seven cores).
 
 | Command | Result |
 |---|---|

@@ -108,7 +108,7 @@ final: 17_final
 
 # hand-off views, each corner's timing model in a session of its own, and the current map from the
 # workload's activity
-HANDOFF_FILES = flow/handoff.tcl flow/handoff_model.tcl flow/pin_order.tcl constraints/handoff.sdc \
+HANDOFF_FILES = flow/handoff.tcl flow/handoff_model.tcl flow/liberty_order.tcl flow/pin_order.tcl constraints/handoff.sdc \
 	scripts/workload_saif.py scripts/current_map.tcl scripts/check_handoff.py signoff/power_sources.toml \
 	signoff/precoder_node.limits.toml design.json tb/precoder_node_tb.sv $(wildcard tb/models/*.v) \
 	$(wildcard tests/cases/workload/*) rtl/precoder_node.v

@@ -290,8 +290,9 @@ Release 1.0, run 18
 threads. Sign-off gave ``SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels,
 faults``, with ``rebuilt`` and ``record`` passing against the views and record of run 17, and ``make
 checks`` passed all five checks. All 100 figures of sign-off's report equal run 17's except the bench's
-simulation time, and ``scripts/layout_figures.tcl`` gave the same report, so the flow repeats exactly at 8
-threads. ``signoff run signoff/precoder_node.toml --release`` on that build ended with
+simulation time, and ``scripts/layout_figures.tcl`` gave the same report, so the figures repeat at 8
+threads. The text of the hand-off models does not always: a later clean rebuild of the same design (run 19,
+``12_release_1_0_1.rst``) built the FF model with two groups of ``scan_enable`` in the other order. ``signoff run signoff/precoder_node.toml --release`` on that build ended with
 ``SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults``.
 
 Hold repair before the tree, run 16 (trial to global route)

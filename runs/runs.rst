@@ -198,3 +198,23 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0 (DRC), 0 router
      - 9,240
      - ``11_clock_structure.rst``
+   * - 19
+     - 58ca39f
+     - second clean rebuild of release 1.0, whole ``make signoff``; SIGNOFF FAIL on ``rebuilt`` (FF model's group order)
+     - +9.9
+     - 0
+     - +2.8
+     - 0
+     - 0 (DRC), 0 router
+     - 9,240
+     - ``12_release_1_0_1.rst``
+   * - 20
+     - 108603c
+     - release 1.0.1: fresh clone, whole ``make signoff``; SIGNOFF PASS
+     - +9.9
+     - 0
+     - +2.8
+     - 0
+     - 0 (DRC), 0 router
+     - 9,240
+     - ``12_release_1_0_1.rst``

@@ -8,11 +8,11 @@ the step to the antenna's transmit sample and subtracts step times column from t
 forwards. After a vector's second sweep the samples go to the IFFT. Three user lanes process one vector every
 64 cycles (15.6 M vectors/s against 11.5 M needed).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit d1d44a8. `make signoff` ran once from a fresh clone of that commit with an empty
-build folder (run 18, 123 minutes on 8 threads): the flow to GDS, the hand-off views, the whole
-sign-off and `make checks`. Sign-off's verdict was
+Release 1.0.1 is commit 108603c. `make signoff` ran once from a fresh clone of that commit with an empty
+build folder (run 20, 194 minutes on 8 threads, 170 of them in the flow's stages): the flow to GDS, the
+hand-off views, the whole sign-off and `make checks`. Sign-off's verdict was
 
     SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
 
@@ -22,18 +22,26 @@ same build ended with
 
     SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The pending list is empty. The committed hand-off views and `runs/signoff.csv` come from run 17, the same
-flow on the same commits up to the views, and sign-off's `rebuilt` and `record` checks found run 18 equal to
-them. The first fresh-clone attempt (run 15, commit 1a50cc2) ended SIGNOFF FAIL on one pin over the slew
-limit and on views from an older database; the hold stage's slew buffers (commit 830cdab) mended the first.
-Records are in `runs/11_clock_structure.rst`.
+The design is that of release 1.0 (commit d1d44a8, run 18): 1.0.1 changes only how the hand-off Liberty
+models are written. A second clean rebuild of release 1.0 (run 19, commit 58ca39f, design files as d1d44a8)
+ended `SIGNOFF FAIL precoder_node (not signed off): 29 passed; failed: rebuilt`: its FF model held the same
+four `timing()` groups on `scan_enable` as the committed one, against `clk` and `pclk`, in the other order,
+with the design unchanged between the two builds. `write_timing_model` leaves the groups of an input with
+two related clocks in an order that the design does not fix (a probe showed it following where the clocks
+lie in memory, not their names or the order of their creation), so `flow/handoff_model.tcl` now puts every
+pin's groups in a fixed order (`flow/liberty_order.tcl`: related pin, timing type, sense, `when`, then the
+group's text), and the committed models were put in that order with no value changed. In run 20 both
+models built equal to the committed ones, and both written twice more in separate processes from its final
+database came out identical. The flow's figures repeat at 8 threads (runs 17 to 20 give the same
+sign-off figures); the text of a written model did not until this change. The pending list is empty. Records
+are in `runs/12_release_1_0_1.rst`; release 1.0's are in `runs/11_clock_structure.rst`.
 
 ![routed layout](runs/routed.png)
 
 ## Targets and results
 
-Every figure is from release 1.0 (commit d1d44a8, run 18): sign-off's report unless the row names `make
-checks` (the project's scripts) or `make handoff`.
+Every figure is from release 1.0.1 (commit 108603c, run 20), and each equals release 1.0's (commit d1d44a8,
+run 18): sign-off's report unless the row names `make checks` (the project's scripts) or `make handoff`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -90,7 +98,8 @@ It runs the reference model's tests, sign-off of the lock, design, bench, covera
 loop check, the counter bench, the `read_pending` proof, the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
-at commit d1d44a8 ("ci: 8 passed, 0 failed", 763 s on seven cores).
+at commit 108603c ("ci: 8 passed, 0 failed", 1,007 s on seven cores, beside a detailed route on the other
+cores; 763 s alone at d1d44a8).
 
 | Command | Result |
 |---|---|

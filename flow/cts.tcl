@@ -227,9 +227,15 @@ estimate_parasitics -placement
 # Clusters of at most 20 um keep a leaf from reaching two groups of registers far apart (45 um with 40).
 # Without a non-default rule, because timing repair can stop on one (ODB-0445), and without dummy loads,
 # because the kit's dummy cell has no layout view (CTS-0118).
+# Buffer sizes: release 1.0 built its trees of 931 BUFx12 and 389 BUFx8, 6.9 mW at TT on the workload
+# (more than half of it the buffers' own internal power), for a worst clock pin slew of 46.1 ps at TT
+# against 60 and 44 ps of skew against 80. A leaf drives at most 20 registers within 20 um, which a BUFx4f
+# drives well within the slew limit, so the leaves are BUFx4f, the levels above BUFx6f and each branch's
+# root a BUFx8.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [join [concat $tap_nets $gate_nets pclk] " "] -root_buf BUFx12_ASAP7_75t_SL \
-    -buf_list [list BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL] \
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gate_nets pclk] " "] -root_buf BUFx8_ASAP7_75t_SL \
+    -tree_buf BUFx6f_ASAP7_75t_SL -sink_clustering_buffer BUFx4f_ASAP7_75t_SL \
+    -buf_list [list BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL] \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] repair_hold.tcl]
 set ::clock_tree_built 1
 open_checkpoint 13_droute.odb
 set block [ord::get_db_block]
@@ -18,11 +19,14 @@ close $report
 
 # repair
 # Hold is settled on the extracted wires, with a margin for the routes that change with the new cells.
+# Every signal net is routed again below, and in release 1.0 (run 20) that took the worst hold slack at FF
+# from the 10 ps of this repair to -7.8 ps, a gap of 17.8 ps, which the fixes stage then repaired; so the
+# margin stays at 10 ps.
 # The fillers make room first and are put back after legalization.
 remove_fillers
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 puts "14_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 detailed_placement
 check_placement -verbose

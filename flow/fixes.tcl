@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] repair_hold.tcl]
 set ::clock_tree_built 1
 open_checkpoint 14_eco.odb
 set block [ord::get_db_block]
@@ -71,7 +72,7 @@ foreach bterm [$block getBTerms] {
 
 # slew, capacitance and hold on the extracted wires
 repair_design
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 

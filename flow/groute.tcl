@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] repair_hold.tcl]
 set ::clock_tree_built 1
 open_checkpoint 11_stitch.odb
 
@@ -20,13 +21,14 @@ estimate_parasitics -global_routing
 close $report
 
 # repair on global-route parasitics
-# Clock-gate enables lose about 20 ps against the placement estimate, and hold at FF has had no repair
-# since the tree. Cells that repair adds or resizes are legalized and their nets routed again.
+# Clock-gate enables lose about 20 ps against the placement estimate. Hold is repaired without a margin,
+# since the routed stages repair it again on extracted wires (see the stitching stage). Cells that repair
+# adds or resizes are legalized and their nets routed again.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 10
+repair_hold 0
 puts "12_groute: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added by hold repair"
 
 global_route -start_incremental

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] repair_hold.tcl]
 set ::clock_tree_built 1
 open_checkpoint 10_cts.odb
 
@@ -191,6 +192,89 @@ proc centroid {cells} {
 # then reach a port.
 set end_tolerance 10.0
 
+# leaf order by clock arrival
+# A link whose capture register is clocked later than its launch register needs hold cells; one clocked no
+# later needs none. At stitching without a margin (run 21), links of 0 to 2 ps later capture at FF failed
+# hold in 50 of 6,392 cases, of 2 to 5 ps in 50 of 142, and of more than 5 ps in 92 of 139; every link
+# inside a leaf held. Shift runs at 100 MHz, so a longer link costs no setup. The serpentine order of the
+# leaves is therefore improved by moving single leaves and swapping pairs, against a cost of the distance
+# between leaf centroids plus leaf_penalty um for each link into a leaf whose mean arrival at FF is more
+# than leaf_skew ps after that of the leaf before (the first leaf: after the clock mean, at which scan_in
+# is launched). The penalty is about the width of one leaf, so a leaf moves about one neighbour away to
+# spare a hold cell, not across the chain.
+set leaf_penalty 15.0
+set leaf_skew 2.0
+
+proc leaf_cost {order places arrivals first_place first_arrival last_place last_arrival} {
+    global leaf_penalty leaf_skew
+    set cost 0.0
+    set place $first_place
+    set time $first_arrival
+    foreach leaf [concat $order [list ""]] {
+        if {$leaf eq ""} {
+            if {$last_place eq ""} break
+            set next_place $last_place
+            set next_time $last_arrival
+        } else {
+            set next_place [dict get $places $leaf]
+            set next_time [dict get $arrivals $leaf]
+        }
+        set cost [expr {$cost + abs([lindex $next_place 0] - [lindex $place 0]) + abs([lindex $next_place 1] - [lindex $place 1])}]
+        if {$next_time - $time > $leaf_skew} {
+            set cost [expr {$cost + $leaf_penalty}]
+        }
+        set place $next_place
+        set time $next_time
+    }
+    return $cost
+}
+
+proc arrival_order {leaves groups clock start end_leaf} {
+    global arrival clock_mean
+    if {[llength $leaves] < 2} {
+        return $leaves
+    }
+    set places [dict create]
+    set arrivals [dict create]
+    foreach leaf [concat $leaves [expr {$end_leaf eq "" ? {} : [list $end_leaf]}]] {
+        set members [dict get $groups $leaf]
+        dict set places $leaf [centroid $members]
+        set sum 0.0
+        foreach member $members {
+            set sum [expr {$sum + [dict get $arrival [[lindex $member 0] getName] fast]}]
+        }
+        dict set arrivals $leaf [expr {$sum / [llength $members]}]
+    }
+    set last_place [expr {$end_leaf eq "" ? "" : [dict get $places $end_leaf]}]
+    set last_arrival [expr {$end_leaf eq "" ? "" : [dict get $arrivals $end_leaf]}]
+    set first_arrival [dict get $clock_mean $clock fast]
+    set order $leaves
+    set best [leaf_cost $order $places $arrivals $start $first_arrival $last_place $last_arrival]
+    set count [llength $order]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set improved 0
+        for {set from 0} {$from < $count} {incr from} {
+            for {set to 0} {$to < $count} {incr to} {
+                if {$to == $from} continue
+                # move the leaf at from to to, then swap the two
+                set leaf [lindex $order $from]
+                set moved [linsert [lreplace $order $from $from] $to $leaf]
+                set swapped [lreplace [lreplace $order $from $from [lindex $order $to]] $to $to $leaf]
+                foreach candidate [list $moved $swapped] {
+                    set cost [leaf_cost $candidate $places $arrivals $start $first_arrival $last_place $last_arrival]
+                    if {$cost < $best - 1e-6} {
+                        set order $candidate
+                        set best $cost
+                        set improved 1
+                    }
+                }
+            }
+        }
+        if {!$improved} break
+    }
+    return $order
+}
+
 proc order_chain {cells clock start finish} {
     global arrival clock_mean end_tolerance
     set mean [dict get $clock_mean $clock slow]
@@ -237,6 +321,7 @@ proc order_chain {cells clock start finish} {
     if {[llength $entries]} {
         set leaves [lmap entry [serpentine $entries] {lindex $entry 0}]
     }
+    set leaves [arrival_order $leaves $groups $clock $start [expr {[dict exists $groups $end_leaf] ? $end_leaf : ""}]]
     if {[dict exists $groups $end_leaf]} {
         lappend leaves $end_leaf
     }
@@ -506,10 +591,102 @@ if {[llength $open_inputs]} {
     error "stitch: [llength $open_inputs] SI pins left open, first [lindex $open_inputs 0]"
 }
 
-# hold on the stitched chains, with 10 ps to spare for routing
+# hold before repair, by class of endpoint
+# Each register and macro input that ends a hold path is counted by its worst hold slack over both corners
+# on placement estimates: scan inputs split into links within one leaf and links between leaves, with the
+# clock arrival of the capture register less the launch register's at FF, functional D pins, macro inputs
+# and the rest. This is the first hold repair of the flow, on the built tree.
 estimate_parasitics -placement
+set previous_of [dict create]
+dict for {chain entry} $chains {
+    set cells [lindex $entry 1]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+        dict set previous_of [[lindex $cells $index 0] getName] [lindex $cells $index-1]
+    }
+}
+set leaf_of [dict create]
+foreach entry [concat [dict get $domains clk] [dict get $domains pclk]] {
+    dict set leaf_of [[lindex $entry 0] getName] [lindex $entry 3]
+}
+set classes [dict create]
+proc count_slack {class slack} {
+    global classes
+    foreach {bound key} {0 below_0 5 below_5 10 below_10} {
+        if {$slack < $bound} {
+            dict incr classes $class,$key
+        }
+    }
+    dict incr classes $class,all
+}
+set skews {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} continue
+        set pin_name [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+            set class macro_input
+        } elseif {[string match SDFH* [$master getName]] && $pin_name eq "SI"} {
+            set class scan_input
+        } elseif {[string match SDFH* [$master getName]] && $pin_name eq "D"} {
+            set class functional_d
+        } elseif {[string match ICG* [$master getName]] || [string match DFF* [$master getName]]} {
+            set class other_register
+        } else {
+            continue
+        }
+        set pin ""
+        foreach candidate [get_pins -of_objects [sta::find_instance $name]] {
+            if {[get_property $candidate lib_pin_name] eq $pin_name} {
+                set pin $candidate
+            }
+        }
+        if {$pin eq ""} {
+            error "stitch: no timing pin $name/$pin_name"
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack eq "INF" || $slack eq ""} continue
+        set slack [expr {$slack}]
+        if {$class eq "scan_input" && [dict exists $previous_of $name]} {
+            set from [lindex [dict get $previous_of $name] 0]
+            set skew [expr {[dict get $arrival $name fast] - [dict get $arrival [$from getName] fast]}]
+            set class [expr {[dict get $leaf_of $name] eq [dict get $leaf_of [$from getName]] ? "scan_link_same_leaf" : "scan_link_cross_leaf"}]
+            lappend skews [list $class $skew $slack]
+        }
+        count_slack $class $slack
+    }
+}
+set report [open [file join $report_dir 11_stitch_hold_classes.txt] w]
+puts $report [format "%-22s %8s %10s %10s %11s" class endpoints "below 0" "below 5" "below 10"]
+foreach class {macro_input scan_input scan_link_same_leaf scan_link_cross_leaf functional_d other_register} {
+    set values [lmap key {all below_0 below_5 below_10} {expr {[dict exists $classes $class,$key] ? [dict get $classes $class,$key] : 0}}]
+    puts $report [format "%-22s %8d %10d %10d %11d" $class {*}$values]
+}
+puts $report "\nscan links by capture-less-launch clock arrival at FF: links, below 0 ps hold slack"
+foreach {low high} {-1e9 -10 -10 -5 -5 -2 -2 0 0 2 2 5 5 10 10 1e9} {
+    set links 0
+    set failing 0
+    foreach entry $skews {
+        lassign $entry class skew slack
+        if {$skew >= $low && $skew < $high} {
+            incr links
+            if {$slack < 0} {
+                incr failing
+            }
+        }
+    }
+    puts $report [format "skew %6s to %6s ps: %6d links, %6d below 0" $low $high $links $failing]
+}
+close $report
+
+# hold on the stitched chains
+# No margin. Release 1.0 repaired here and at global route with 10 ps to spare, and still lost that and
+# more on the way: the worst hold slack at FF went from +9.7 ps at global route to +1.0 ps on the detailed
+# route and to -7.8 ps after the ECO stage's new route (run 20). The routed stages repair what the routes
+# change, on extracted wires, so a margin before routing only adds cells.
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_hold 0
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "11_stitch: $hold_buffers cells added by hold repair"
 set report [open [file join $report_dir 11_stitch_chains.txt] a]

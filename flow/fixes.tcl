@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] repair_hold.tcl]
 set ::clock_tree_built 1
 open_checkpoint 14_eco.odb
 set block [ord::get_db_block]
@@ -72,7 +71,9 @@ foreach bterm [$block getBTerms] {
 
 # slew, capacitance and hold on the extracted wires
 repair_design
-repair_hold 10
+# BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
+# HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] repair_hold.tcl]
 set ::clock_tree_built 1
 set input 15_fixes
 set output 16_hold
@@ -45,7 +44,9 @@ remove_fillers
 # A second round after the fixes stage, where hold moved again when the touched nets were routed. A margin
 # of 20 ps asked for 8,691 buffers and overflowed the incremental global route (GRT-0232), so it is 5 ps.
 repair_design
-repair_hold 5
+# BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
+# HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
+repair_timing -hold -hold_margin 5
 
 # slew on the extracted wires
 # On a routed database repair_design finds slew misses but sees no wire parasitics (EST-0027) and cannot

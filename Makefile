@@ -8,6 +8,8 @@ SDC_FILES = constraints/flow.sdc constraints/func.sdc
 STAGE_FILES = flow/settings.tcl $(SDC_FILES)
 # clock arrival and branch balance procedures, used from the clock tree on
 CLOCK_FILES = flow/clock_arrival.tcl
+# hold repair with the kit's hold buffers, used at stitching and global route
+HOLD_FILES = flow/repair_hold.tcl
 
 .PHONY: synth scan floorplan place check_floorplan clean handoff handoff_views checks signoff
 .PHONY: layout_figures stall_slack scan_shift four_state check_routed
@@ -75,10 +77,10 @@ UNMATCHED_CHECK = ! cat $(BUILD_DIR)/logs/7_global.odb.log | grep -E 'STA-(0363|
 	$(call stage,10_cts.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/cts.tcl $(BUILD_DIR)/9_place.odb,,$(OPENROAD) flow/cts.tcl)
 
 11_stitch: 10_cts
-	$(call stage,11_stitch.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/stitch.tcl $(BUILD_DIR)/10_cts.odb,,$(OPENROAD) flow/stitch.tcl)
+	$(call stage,11_stitch.odb,$(STAGE_FILES) $(HOLD_FILES) $(CLOCK_FILES) flow/stitch.tcl $(BUILD_DIR)/10_cts.odb,,$(OPENROAD) flow/stitch.tcl)
 
 12_groute: 11_stitch
-	$(call stage,12_groute.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/groute.tcl $(BUILD_DIR)/11_stitch.odb,,$(OPENROAD) flow/groute.tcl)
+	$(call stage,12_groute.odb,$(STAGE_FILES) $(HOLD_FILES) $(CLOCK_FILES) flow/groute.tcl $(BUILD_DIR)/11_stitch.odb,,$(OPENROAD) flow/groute.tcl)
 
 13_droute: 12_groute
 	$(call stage,13_droute.odb,$(STAGE_FILES) flow/droute.tcl $(BUILD_DIR)/12_groute.odb,,$(OPENROAD) flow/droute.tcl)

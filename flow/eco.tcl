@@ -18,10 +18,15 @@ close $report
 
 # repair
 # Hold is settled on the extracted wires, with a margin for the routes that change with the new cells.
+# Every signal net is routed again below, and in release 1.0 (run 20) that took the worst hold slack at FF
+# from the 10 ps of this repair to -7.8 ps, a gap of 17.8 ps, which the fixes stage then repaired; so the
+# margin stays at 10 ps.
 # The fillers make room first and are put back after legalization.
 remove_fillers
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
+# BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
+# HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
 repair_timing -hold -hold_margin 10
 puts "14_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 detailed_placement

@@ -71,6 +71,8 @@ foreach bterm [$block getBTerms] {
 
 # slew, capacitance and hold on the extracted wires
 repair_design
+# BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
+# HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

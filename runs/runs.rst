@@ -218,3 +218,53 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0 (DRC), 0 router
      - 9,240
      - ``12_release_1_0_1.rst``
+   * - 21
+     - 5cf6210, trial
+     - no hold repair before the tree, no margin before routing; to global route
+     - +11.7
+     - 0
+     - 0.0
+     - 0
+     - 
+     - 
+     - ``13_recovery.rst``
+   * - 22
+     - 5cf6210, trial
+     - scan leaves by clock arrival, HB cells allowed; stopped at stitching
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``13_recovery.rst``
+   * - 23
+     - 5cf6210, trial
+     - hold repair with LVT HB cells alone; to global route
+     - +17.7
+     - 0
+     - 0.0
+     - 0
+     - 
+     - 
+     - ``13_recovery.rst``
+   * - 24
+     - 5cf6210, trial
+     - clock trees of BUFx4f, BUFx6f and BUFx8; to global route
+     - +16.3
+     - 0
+     - 0.0
+     - 0
+     - 
+     - 
+     - ``13_recovery.rst``
+   * - 25
+     - 5cf6210, trial
+     - run 24 routed, HB hold cells in every stage; final stage, no sign-off (flow timing)
+     - -11.6
+     - -15.1
+     - +7.4
+     - 0
+     - 
+     - 9,098
+     - ``13_recovery.rst``

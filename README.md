@@ -80,6 +80,35 @@ project's own proof shows equivalent at 3 lanes; CI checks scan chains only on t
 they are stitched after the clock tree; the gaps listed under open points in `doc/verification.rst`. Figures
 that rest on the macros' typical-only timing views (macro paths, macro power) are estimates.
 
+## Release 1.1: work in progress, not released
+
+After release 1.0.1 the main branch carries the flow changes for release 1.1 (hold-cell, area and power
+recovery), which are not yet signed off. A `make signoff` of main is therefore not release 1.0.1: the
+committed hand-off views and `runs/signoff.csv` are still release 1.0.1's, and `signoff/pending` lists
+`rebuilt`, `record` and `slack` until a release 1.1 run renews them. Release 1.0.1 stays commit 108603c.
+
+The flow changes: no hold repair before the clock tree; hold repaired at stitching and global route with the
+kit's LVT HB delay cells and no margin; the scan leaves of each chain ordered against later capture clocks;
+clock trees of BUFx4f leaves, BUFx6f levels and BUFx8 roots in place of BUFx8 and BUFx12; the routed stages
+repair hold with BUFx2 again. The last change follows run 25, which used the HB cells in the routed stages
+too; it has not been run. Records: `runs/13_recovery.rst`.
+
+Figures of run 25 are the flow's own (final database and final-stage timing); sign-off, `make checks`
+and `make handoff` were not run on it, so its skew, clock pin slew and port register figures are not known.
+
+| Figure | Release 1.0 (run 20) | Release 1.1 flow so far | Target of 1.1 |
+|---|---|---|---|
+| Hold cells (hold WNS at FF) | 3,049 (+2.8 ps) | 1,611 (run 25: 645 before routing, 864 in the ECO stage, 99 in the fixes stage; hold WNS +7.4 ps) | at most 1,000 |
+| Power at TT on the workload, cells but the macros | 31.2 mW (31.3 in sign-off) | 29.65 mW, estimate at global route (run 24); 31.42 mW for release 1.0 on the same estimate | at most 28.2 mW |
+| Cell area | 9,239.8 um2 | 9,097.9 um2 (run 25), 141.9 less | below 1.0's by the area of the cells removed |
+| Setup WNS `func` SS | +9.9 ps | -11.6 ps, the flow's final timing (run 25): an HB4xp67 behind `channel_valid` from the ECO stage | >= +9.9 ps |
+
+Open for 1.1: the hold count, since the ECO stage's 10 ps margin, which the measured 17.8 ps move of its
+new route justifies, falls on every endpoint that the earlier stages left near 0 (864 cells in run 25);
+power, where the clock-tree change gave 1.7 mW of the 3.1 mW asked and power recovery 0.13 mW, while the
+registers' own 13.0 mW are fixed by the frozen RTL's gating; the routed stages' hold repair as changed, not
+yet run; the views, record, integration notes and a fresh-clone release run.
+
 `runs/runs.rst` keeps each run with its record. The RTL is frozen at the sources of commit 0555c43 (see the
 specification's floorplan section). Later RTL changes need a reason from a report, a review or a failing test.
 

@@ -86,15 +86,15 @@ UNMATCHED_CHECK = ! cat $(BUILD_DIR)/logs/7_global.odb.log | grep -E 'STA-(0363|
 	$(call stage,13_droute.odb,$(STAGE_FILES) flow/droute.tcl $(BUILD_DIR)/12_groute.odb,,$(OPENROAD) flow/droute.tcl)
 
 14_eco: 13_droute
-	$(call stage,14_eco.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/eco.tcl $(BUILD_DIR)/13_droute.odb,,$(OPENROAD) flow/eco.tcl)
+	$(call stage,14_eco.odb,$(STAGE_FILES) $(CLOCK_FILES) flow/eco.tcl flow/extract.tcl flow/reroute.tcl $(BUILD_DIR)/13_droute.odb,,$(OPENROAD) flow/eco.tcl)
 
 # sign-off fixes on the routed database: scan out buffers, late leaves, clock pin slew, data slew and hold
 15_fixes: 14_eco
-	$(call stage,15_fixes.odb,$(STAGE_FILES) flow/fixes.tcl flow/extract.tcl $(BUILD_DIR)/14_eco.odb,,$(OPENROAD) flow/fixes.tcl)
+	$(call stage,15_fixes.odb,$(STAGE_FILES) flow/fixes.tcl flow/extract.tcl flow/reroute.tcl $(BUILD_DIR)/14_eco.odb,,$(OPENROAD) flow/fixes.tcl)
 
 # hold and slew once more, since hold moves again when the touched nets are routed
 16_hold: 15_fixes
-	$(call stage,16_hold.odb,$(STAGE_FILES) flow/hold.tcl flow/extract.tcl $(BUILD_DIR)/15_fixes.odb,,$(OPENROAD) flow/hold.tcl)
+	$(call stage,16_hold.odb,$(STAGE_FILES) flow/hold.tcl flow/extract.tcl flow/reroute.tcl $(BUILD_DIR)/15_fixes.odb,,$(OPENROAD) flow/hold.tcl)
 
 17_final: 16_hold
 	$(call stage,final.odb,$(STAGE_FILES) flow/final.tcl flow/gds.sh flow/final_views.tcl $(BUILD_DIR)/16_hold.odb,$(shell klayout -v),\

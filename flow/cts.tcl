@@ -231,7 +231,11 @@ estimate_parasitics -placement
 # (more than half of it the buffers' own internal power), for a worst clock pin slew of 46.1 ps at TT
 # against 60 and 44 ps of skew against 80. A leaf drives at most 20 registers within 20 um, which a BUFx4f
 # drives well within the slew limit, so the leaves are BUFx4f, the levels above BUFx6f and each branch's
-# root a BUFx8.
+# root a BUFx8. They stay SLVT: at TT the LVT buffers draw about 18% less internal power (BUFx4f at 40 ps
+# and 5.8 fF: 0.68 against 0.82 for a falling input), and on run 25's final database the tree in LVT saved
+# 0.55 mW at TT on the workload; but built in LVT (run 26) the tree reached the registers at 450.3 ps on
+# average at SS after balancing (388.5 ps in run 23, SLVT), and stitching then repaired 650 hold endpoints
+# with 769 cells, against 512 cells with the SLVT tree of run 24.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gate_nets pclk] " "] -root_buf BUFx8_ASAP7_75t_SL \
     -tree_buf BUFx6f_ASAP7_75t_SL -sink_clustering_buffer BUFx4f_ASAP7_75t_SL \
@@ -287,6 +291,64 @@ puts "10_cts: $inserted delay cells ahead of early leaves"
 puts $report "\ndelay cells ahead of early branches and leaves: $::clock_branch::inserted_count"
 ::clock_branch::report $report 10_cts "after balancing"
 flush $report
+
+# register threshold voltage
+# Synthesis maps every register to the first flavour, LVT. An RVT SDFHx1 draws less internal power at its
+# clock pin (TT, 40 ps of clock slew: 0.497 against 0.534 for a falling clock, and flat where the LVT cell's
+# rises with slew) and leaks less, but at SS its clock-to-output is 27 ps longer at 2.9 fF, more at higher
+# loads, and its setup 10 ps longer. On run 25's final database, registers in RVT saved 0.64 mW at TT on the
+# workload and took setup WNS at SS from -11.6 to -31.4 ps; at FF they took hold WNS from +7.4 to +14.0 ps,
+# since the longer clock-to-output delays every path they launch. Every register whose worst setup slack at
+# its data input and at its output are both above 80 ps here, on the balanced tree and placement estimates,
+# goes to RVT; then every one of those whose slack has fallen to 60 ps or less goes back. Placement
+# estimates understate the wires: in run 27, ports.tx_first_reg kept 48.1 ps here after its change, with
+# 6.5 fF on its output, and at global route drove 17.3 fF in 209.7 ps at SS, leaving its output port 8.5 ps.
+# The registers are SDF* cells, which the resizer may not use, so nothing below changes them again. The tree
+# was built for the LVT cells, whose clock pins load 3% more.
+proc register_slack {inst} {
+    set slacks {}
+    foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
+        if {[get_property $pin lib_pin_name] ni {D Q QN}} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            error "10_cts: setup slack at [get_full_name $pin] not read: $slack"
+        }
+        lappend slacks $slack
+    }
+    if {[llength $slacks] < 2} {
+        error "10_cts: [$inst getName] has no data input or output pin"
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+proc swap_register {inst flavour} {
+    set master [[$inst getMaster] getName]
+    set cell [get_lib_cells */[string range $master 0 [string last _ $master]]$flavour]
+    if {![llength $cell]} {
+        error "10_cts: no $flavour cell for $master"
+    }
+    replace_cell [sta::find_instance [$inst getName]] [lindex $cell 0]
+}
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)\w+_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+set to_rvt [lmap inst $registers {expr {[register_slack $inst] > 80.0 ? $inst : [continue]}}]
+foreach inst $to_rvt {
+    swap_register $inst R
+}
+set back 0
+foreach inst $to_rvt {
+    if {[register_slack $inst] <= 60.0} {
+        swap_register $inst L
+        incr back
+    }
+}
+set line "registers: [llength $registers], to RVT [expr {[llength $to_rvt] - $back}] ([llength $to_rvt] with 80 ps of setup slack or more, $back back to LVT at 60 ps or less)"
+puts "10_cts: $line"
+puts $report "$line\n"
+estimate_parasitics -placement
 
 # clock nets kept out of repair
 foreach net [$block getNets] {

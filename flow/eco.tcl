@@ -1,13 +1,15 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 set ::clock_tree_built 1
 open_checkpoint 13_droute.odb
 set block [ord::get_db_block]
 
 # routed timing
-define_process_corner -ext_model_index 0 X
-# The kit has one set of extraction rules, which both corners read back.
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir 14_eco_before.spef]
+# Extraction drops the router's patches from the database it runs on, and the routes kept here must stay
+# whole, so it runs in a session of its own. The kit has one set of rules, which both corners read back.
+set ::env(EXTRACT_ODB) 13_droute.odb
+set ::env(EXTRACT_SPEF) 14_eco_before.spef
+exec openroad -exit -no_splash -no_init -threads $threads [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 foreach corner [dict keys $corners] {
     read_spef -corner $corner [file join $build_dir 14_eco_before.spef]
 }
@@ -16,21 +18,72 @@ set report [open [file join $report_dir 14_eco_clock.txt] w]
 ::clock_branch::report $report 14_eco "on the extracted routed design"
 close $report
 
-# repair
-# Hold is settled on the extracted wires, with a margin for the routes that change with the new cells.
-# Every signal net is routed again below, and in release 1.0 (run 20) that took the worst hold slack at FF
-# from the 10 ps of this repair to -7.8 ps, a gap of 17.8 ps, which the fixes stage then repaired; so the
-# margin stays at 10 ps.
-# The fillers make room first and are put back after legalization.
+# what every cell and net looks like before the repair, to find what it touches
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+}
+proc cell_state {inst} {
+    list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+set state [dict create]
+foreach inst [$block getInsts] {
+    dict set state [$inst getName] [cell_state $inst]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins [$net getName] [net_pins $net]
+    }
+}
+
+global_route -start_incremental
 remove_fillers
-set cells_before [llength [$block getInsts]]
-repair_timing -setup -repair_tns 100
+
+# repair
+# Hold is settled on the extracted wires, with a margin for the wires that change with the new cells.
+# Only the nets of cells that the repair adds, resizes or moves are routed again below, as in the fixes and
+# hold stages, where that moved the worst hold slack at FF by at most 4.7 ps (release 1.0, run 20: fixes
+# stage +10.0 to +7.5 ps, hold stage +7.5 to +2.8 ps; run 25: +10.0 to +7.4 ps); hence 5 ps. Release 1.0
+# routed every signal net again here, clock nets included, which moved hold by up to 17.8 ps and needed a
+# margin of 10 ps, and changed the register spread by up to 11.3 ps.
 # BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
 # HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
-repair_timing -hold -hold_margin 10
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
 puts "14_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 detailed_placement
 check_placement -verbose
+
+# reroute what moved or changed
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $state $name] && [dict get $state $name] eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+        lappend touched $net
+    }
+}
+set touched [lsort -unique $touched]
+puts "14_eco: [llength $touched] nets routed again"
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file [file join $report_dir 14_eco_overflow.rpt]
 
 set fill_cells {}
 foreach flavour $flavours {
@@ -42,17 +95,5 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# route again
-# Rerouting only the touched nets left 195 nets broken in the router's connectivity check, so every
-# signal wire is removed and the block is routed again from a fresh global route.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.25
-global_route -congestion_report_file [file join $report_dir 14_eco_overflow.rpt]
-detailed_route -output_drc [file join $report_dir 14_eco_drc.rpt] -verbose 1
+detailed_route_eco 14_eco [file join $report_dir 14_eco_drc.rpt]
 save_checkpoint 14_eco.odb

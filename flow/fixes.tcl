@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 set ::clock_tree_built 1
 open_checkpoint 14_eco.odb
 set block [ord::get_db_block]
@@ -70,10 +71,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # slew, capacitance and hold on the extracted wires
+# The margin is the one of the ECO stage: rerouting the nets of the cells that a stage adds or moves took
+# the worst hold slack at FF down by at most 4.7 ps in release 1.0 and run 25.
 repair_design
 # BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
 # HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 
@@ -120,5 +123,5 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc [file join $report_dir 15_fixes_drc.rpt] -verbose 1
+detailed_route_eco 15_fixes [file join $report_dir 15_fixes_drc.rpt]
 save_checkpoint 15_fixes.odb

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 set ::clock_tree_built 1
 set input 15_fixes
 set output 16_hold
@@ -41,8 +42,11 @@ global_route -start_incremental
 remove_fillers
 
 # slew, capacitance and hold on the extracted wires
-# A second round after the fixes stage, where hold moved again when the touched nets were routed. A margin
-# of 20 ps asked for 8,691 buffers and overflowed the incremental global route (GRT-0232), so it is 5 ps.
+# A second round after the fixes stage, where hold moved again when the touched nets were routed. Sign-off
+# reads the SPEF of the final stage's extraction, which gave the same worst hold slack as sign-off in
+# release 1.0 (+2.8 ps at FF, run 20), so the margin only covers this stage's own reroute: at most 4.7 ps
+# (run 20's hold stage, +7.5 to +2.8 ps). A margin of 20 ps asked for 8,691 buffers and overflowed the
+# incremental global route (GRT-0232).
 repair_design
 # BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
 # HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
@@ -163,5 +167,5 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc [file join $report_dir ${output}_drc.rpt] -verbose 1
+detailed_route_eco $output [file join $report_dir ${output}_drc.rpt]
 save_checkpoint $output.odb

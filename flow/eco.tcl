@@ -18,36 +18,16 @@ set report [open [file join $report_dir 14_eco_clock.txt] w]
 ::clock_branch::report $report 14_eco "on the extracted routed design"
 close $report
 
-# what every cell and net looks like before the repair, to find what it touches
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {
-        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-}
-proc cell_state {inst} {
-    list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
-}
-set state [dict create]
-foreach inst [$block getInsts] {
-    dict set state [$inst getName] [cell_state $inst]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [net_pins $net]
-    }
-}
-
 global_route -start_incremental
 remove_fillers
 
 # repair
 # Hold is settled on the extracted wires, with a margin for the wires that change with the new cells.
-# Only the nets of cells that the repair adds, resizes or moves are routed again below, as in the fixes and
-# hold stages, where that moved the worst hold slack at FF by at most 4.7 ps (release 1.0, run 20: fixes
-# stage +10.0 to +7.5 ps, hold stage +7.5 to +2.8 ps; run 25: +10.0 to +7.4 ps); hence 5 ps. Release 1.0
-# routed every signal net again here, clock nets included, which moved hold by up to 17.8 ps and needed a
-# margin of 10 ps, and changed the register spread by up to 11.3 ps.
+# The margin is that of the fixes and hold stages, where routing the touched nets again moved the worst
+# hold slack at FF by at most 4.7 ps (release 1.0, run 20: fixes stage +10.0 to +7.5 ps, hold stage +7.5
+# to +2.8 ps; run 25: +10.0 to +7.4 ps). The route below follows the kept global routes; what it moves
+# further, the fixes stage repairs with the same margin on its own extraction. Release 1.0 made a new
+# global route here, which moved hold by up to 17.8 ps, with a margin of 10 ps.
 # BUFx2, not the HB cells of the stages before routing: no setup repair follows this one, and in run 25 an
 # HB4xp67 that the ECO stage put behind channel_valid took 159 ps at SS and left -14.3 ps of setup.
 set cells_before [llength [$block getInsts]]
@@ -57,32 +37,21 @@ puts "14_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 detailed_placement
 check_placement -verbose
 
-# reroute what moved or changed
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $state $name] && [dict get $state $name] eq [cell_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend touched $net
-        }
-    }
-}
+# route again
+# Every signal wire is removed, clock nets included, and routed again along the global routes, which are
+# kept except for the nets that the repair changed. Routing only the touched nets (run 26, on run 25's
+# detailed route) stopped four times on a pin that had lost its access point (DRT-1231), on scan pins of
+# registers whose nets the stage had not touched. Release 1.0 removed every wire and made a new global route,
+# which moved the worst hold slack at FF by 17.8 ps; with the global routes kept the new wires follow the
+# old ones. Whatever the routes move below the margin, the fixes stage repairs.
+set removed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-        lappend touched $net
-    }
-}
-set touched [lsort -unique $touched]
-puts "14_eco: [llength $touched] nets routed again"
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr removed
     }
 }
+puts "14_eco: wires of $removed nets removed"
 global_route -end_incremental -congestion_report_file [file join $report_dir 14_eco_overflow.rpt]
 
 set fill_cells {}

@@ -40,7 +40,7 @@ check_placement -verbose
 # route again
 # Every signal wire is removed, clock nets included, and routed again along the global routes, which are
 # kept except for the nets that the repair changed. Routing only the touched nets (run 26, on run 25's
-# detailed route) stopped four times on a pin that had lost its access point (DRT-1231), on scan pins of
+# detailed route) stopped on a pin without an access point (DRT-1231) in each of three rounds, on scan pins of
 # registers whose nets the stage had not touched. Release 1.0 removed every wire and made a new global route,
 # which moved the worst hold slack at FF by 17.8 ps; with the global routes kept the new wires follow the
 # old ones. Whatever the routes move below the margin, the fixes stage repairs.

@@ -68,19 +68,18 @@ minimum and maximum clock tree path, with the 5% on-chip variation of the block'
      - Insertion at FF (ps)
    * - ``clk``
      - west, y = 45.61 um, M4
-     - 214.4 to 388.8
-     - 153.8 to 262.6
+     - 224.2 to 400.7
+     - 159.0 to 258.0
    * - ``pclk``
      - west, y = 45.37 um, M4
-     - 46.2 to 52.5
-     - 30.6 to 35.3
+     - 45.1 to 52.6
+     - 29.0 to 33.8
 
-The figures are those of the rising edge in the models of release 1.0 (runs 17 and 18, which
-gave the same figures). The
-low end of ``clk`` is the eight macros, whose clock pins the block drives about 100 to 140 ps ahead of its
-registers on purpose (hold into the macros, see the specification's clock structure); the registers arrive
-within 44.1 ps of each other at SS and 42.4 ps at FF on the extracted design. The range also holds the 5%
-on-chip variation.
+The figures are those of the rising edge in the models of release 1.1 (run 28); release 1.0's were
+214.4 to 388.8 ps at SS and 153.8 to 262.6 ps at FF for ``clk``. The low end of ``clk`` is the eight macros,
+whose clock pins the block drives about 110 to 145 ps ahead of its registers on purpose (hold into the
+macros, see the specification's clock structure); the registers arrive within 34.1 ps of each other at SS
+and 32.0 ps at FF on the extracted design. The range also holds the 5% on-chip variation.
 
 Resets
 ------
@@ -147,17 +146,20 @@ feed points, so the chip grid must bring the supply to the M8 crossings within t
      - Value
      - Source
    * - power
-     - 97.9 mW, of which 66.7 mW in the macros
-     - ``make handoff``, run 17
+     - 95.5 mW, of which 66.7 mW in the macros
+     - ``make handoff``, run 28
    * - power at sign-off
-     - 98.1 mW, of which 66.8 mW in the macros
-     - sign-off, run 17
+     - 95.7 mW, of which 66.8 mW in the macros
+     - sign-off, run 28
    * - current through the feed points
-     - 139.8 mA on each net at 0.70 V
-     - ``make handoff``, run 17
+     - 136.4 mA on each net at 0.70 V
+     - ``make handoff``, run 28
    * - worst static drop, ``VDD`` and ``VSS``
      - 17.1 mV (2.44%) and 17.6 mV (2.51%)
-     - ``make handoff``, run 17
+     - ``make handoff``, run 28
+
+Release 1.0 (run 17) drew 97.9 mW in ``make handoff`` and 98.1 mW at sign-off, with 139.8 mA on each net;
+release 1.1 takes 2.4 mW less in the block's cells, with the same macro figures.
 
 The power comes from the bench's workload run (``+test=workload``) on the final netlist, simulated without
 delays by ``scripts/workload_saif.py``, whose SAIF gives the activity of every pin. ``scripts/current_map.tcl``

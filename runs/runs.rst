@@ -268,3 +268,33 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 
      - 9,098
      - ``13_recovery.rst``
+   * - 26
+     - 497ee62 (before commit), trial
+     - (a) ECO stage routing only touched nets, on run 25's detailed route: stopped on DRT-1231 in three rounds; (b) registers in RVT with an LVT clock tree: to stitching
+     - (b) -38.6 after stitching
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``14_release_1_1.rst``
+   * - 27
+     - 497ee62 (revert at 40 ps), trial
+     - registers in RVT after the tree, SLVT tree; to global route
+     - +8.5
+     - 0
+     - 0.0
+     - 0
+     - 
+     - 
+     - ``14_release_1_1.rst``
+   * - 28
+     - 497ee62, then b03b416 before its ECO stage; fresh clone
+     - release 1.1: sign-off (FAIL on rebuilt and record with 1.0.1's views), then --record and --release on the same build with the renewed views
+     - +26.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,996
+     - ``14_release_1_1.rst``

@@ -3,16 +3,16 @@ precoder_node,bench_loaded_sweep_cycles,2177
 precoder_node,bench_random_ready_vector_cycles,115.4
 precoder_node,bench_sweep_cycles,146
 precoder_node,bench_vector_cycles,64
-precoder_node,cell_area_um2,9239.8
+precoder_node,cell_area_um2,8996.2
 precoder_node,core_area_um2,27785.8
 precoder_node,die_area_um2,28656.6
 precoder_node,excepted_endpoints,388
 precoder_node,exceptions,14
-precoder_node,hold_slack_ns,0.002819
+precoder_node,hold_slack_ns,0.003317
 precoder_node,max_delays_ns,1
 precoder_node,period_ns,1
-precoder_node,power_mw,98.0618
-precoder_node,setup_slack_ns,0.00991
+precoder_node,power_mw,95.671
+precoder_node,setup_slack_ns,0.026546
 precoder_node,synth_cells,52920
 precoder_node,timed_endpoints,50980
-precoder_node,wire_length_um,478992
+precoder_node,wire_length_um,476622

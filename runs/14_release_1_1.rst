@@ -168,9 +168,9 @@ build gave::
     SIGNOFF PASS precoder_node: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 with ``rebuilt`` 4 of 4, and wrote the 17 figures of ``runs/signoff.csv`` (``record`` not applicable). ``signoff run signoff/precoder_node.toml --release`` on the build, with the
-release commit's files, gave::
+release commit's files (26c4cee, pulled into the clone), gave::
 
-    (running when this commit was made; its verdict is given in the next commit)
+    SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Hold cells by stage and class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,3 +281,9 @@ By group, from the final databases (um2; run 20, run 28): hold cells 222.3, 57.4
 trunk, macro drivers and slew buffers 43.1, 43.6. The cell area fell by 243.6 um2 (9,239.8 to 8,996.2), more
 than the 164.9 um2 of the 2,432 hold cells removed; the smaller tree buffers gave 84.6 um2, and the rest grew
 by 5.9 um2.
+
+CI
+~~
+
+``bash .ci/run`` in a fresh clone of 26c4cee with an empty HOME, on cores 8 to 14 beside the ``--release``
+run: "ci: 8 passed, 0 failed", 1,033 s.

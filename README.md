@@ -11,9 +11,10 @@ forwards. After a vector's second sweep the samples go to the IFFT. Three user l
 ## Release 1.1
 
 Release 1.1 recovers what the closure of release 1.0 spent, with the same RTL (frozen at commit 0555c43's
-sources), outline and constraints: 617 hold cells in place of 3,049, a cell area 243.6 um2 smaller, setup and
-hold slack as large as release 1.0's or larger, and 2.4 mW less power in the block's cells. The power target
-of the release (at most 28.2 mW beside the macros) is missed: 28.9 mW. Its commit is the one that renews the
+sources), outline and constraints: 617 hold cells in place of 3,049, a cell area 243.6 um2 smaller, more
+setup slack at every corner, more hold slack at SS and FF (0.7 ps less at TT, +11.3 against +12.0 ps), and
+2.4 mW less power in the block's cells. The power target of the release (at most 28.2 mW beside the macros)
+is missed: 28.9 mW. Release 1.1 is commit 26c4cee, which renews the
 hand-off views and `runs/signoff.csv` from run 28 and empties the pending list (see `runs/runs.rst`, row 28).
 
 How it was signed off (run 28, `runs/14_release_1_1.rst`): `make signoff` ran from a fresh clone of commit
@@ -34,9 +35,9 @@ unchanged), the pending list was emptied, and `signoff run signoff/precoder_node
 
 with `rebuilt` 4 of 4 (views built equal to the committed ones) and `record` not applicable, since it wrote
 `runs/signoff.csv` (17 figures) rather than compare; `signoff run signoff/precoder_node.toml --release` on that
-build then gave
+build, at commit 26c4cee, then gave
 
-    (running when this commit was made; its verdict is given in the next commit)
+    SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
 
 A `make signoff` from a fresh clone of the release commit itself, which would rebuild the views and compare
 them, has not been run (it takes about three hours); the flow files that it would run are those of run 28.
@@ -67,9 +68,9 @@ Power stays open. Three measured attempts took it from 31.2 to 28.8 mW by group:
 mW, run 24), registers in RVT (0.54 mW, runs 27 and 28) and fewer hold cells (0.15 mW); a tree of LVT
 buffers (0.55 mW on run 25's database) reached the registers 45 ps later (450.3 against 405.3 ps at SS after
 balancing) and raised the hold cells at stitching from 317 to 769 (run 26 against run 27), and power recovery
-by resizing (0.13 mW, run 24) cost setup slack, so neither was taken. What remains is the registers' own 12.5 mW (12,146 flip-flops, clocked every cycle apart from the
-frozen RTL's 140 gates), the tree's 5.1 mW, most of it the registers' clock pin load, and the datapath's
-10.3 mW.
+by resizing (0.13 mW, run 24) cost setup slack, so neither was taken. What remains is the registers' own
+12.5 mW (12,146 flip-flops, clocked every cycle apart from the frozen RTL's 140 gates), the tree's 5.1 mW,
+most of it the registers' clock pin load, and the datapath's 10.3 mW.
 
 ## Release 1.0.1
 
@@ -144,8 +145,8 @@ It runs the reference model's tests, sign-off of the lock, design, bench, covera
 loop check, the counter bench, the `read_pending` proof, the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
-at commit 108603c ("ci: 8 passed, 0 failed", 1,007 s on seven cores, beside a detailed route on the other
-cores; 763 s alone at d1d44a8).
+at commit 26c4cee, release 1.1 ("ci: 8 passed, 0 failed", 1,033 s on seven cores, beside a sign-off run on
+the other cores); at 108603c it took 1,007 s, and 763 s alone at d1d44a8.
 
 | Command | Result |
 |---|---|

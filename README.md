@@ -39,8 +39,10 @@ build, at commit 26c4cee, then gave
 
     SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
 
-A `make signoff` from a fresh clone of the release commit itself, which would rebuild the views and compare
-them, has not been run (it takes about three hours); the flow files that it would run are those of run 28.
+Run 29, a `make signoff` from a fresh clone of aed40eb (the release's files; only README and records differ
+from 26c4cee) with an empty build folder, gave `SIGNOFF PASS precoder_node: 30 passed; not applicable:
+frozen, antenna, levels, faults` with `rebuilt` 4 of 4 and `record` 19 of 19, and `make checks` passed all
+five; `--release` was not run on that build (the session ended).
 
 | Figure | Release 1.0 (run 20) | Release 1.1 (run 28) | Target of 1.1 | Status |
 |---|---|---|---|---|

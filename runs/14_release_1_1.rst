@@ -287,3 +287,21 @@ CI
 
 ``bash .ci/run`` in a fresh clone of 26c4cee with an empty HOME, on cores 8 to 14 beside the ``--release``
 run: "ci: 8 passed, 0 failed", 1,033 s.
+
+Run 29: the release from a fresh clone
+--------------------------------------
+
+``make signoff`` from a fresh clone of aed40eb (the files of release commit 26c4cee; only the README and the
+run records differ) with an empty build folder, on 8 threads, gave::
+
+    SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``rebuilt`` 4 of 4 (the hand-off views built equal to the committed ones) and ``record`` 19 of 19 (every
+figure of ``runs/signoff.csv`` repeated), so run 29 repeated run 28's figures. ``make checks`` passed all five
+checks. ``signoff run signoff/precoder_node.toml --release`` on run 29's build, with the clone at 6ef5f75
+(README lines only after aed40eb), gave::
+
+    SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
+
+in 840 s (the slowest check, ``mutants``). Its figures: setup slack 26.5 ps, hold slack 3.3 ps, power
+95.671 mW, cell area 8,996.2 um2, 50,980 timed endpoints, 14 exceptions over 388 endpoints.

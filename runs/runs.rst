@@ -298,3 +298,13 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0
      - 8,996
      - ``14_release_1_1.rst``
+   * - 29
+     - aed40eb (release 1.1's files), fresh clone; --release at 6ef5f75
+     - release 1.1 from one fresh ``make signoff``: SIGNOFF PASS (30 passed), then ``--release``: SIGNOFF PASS (30 passed)
+     - +26.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 8,996
+     - ``14_release_1_1.rst``

@@ -42,7 +42,10 @@ build, at commit 26c4cee, then gave
 Run 29, a `make signoff` from a fresh clone of aed40eb (the release's files; only README and records differ
 from 26c4cee) with an empty build folder, gave `SIGNOFF PASS precoder_node: 30 passed; not applicable:
 frozen, antenna, levels, faults` with `rebuilt` 4 of 4 and `record` 19 of 19, and `make checks` passed all
-five; `--release` was not run on that build (the session ended).
+five. `signoff run signoff/precoder_node.toml --release` on run 29's build, with the files of commit 6ef5f75
+(only README lines differ from aed40eb), then gave `SIGNOFF PASS precoder_node: 30 passed; not applicable:
+frozen, antenna, levels, faults` (840 s, `record` 19 of 19): release 1.1 is signed off from one fresh
+`make signoff` of its own files.
 
 | Figure | Release 1.0 (run 20) | Release 1.1 (run 28) | Target of 1.1 | Status |
 |---|---|---|---|---|
@@ -122,8 +125,7 @@ project's scripts) or `make handoff`.
 | Stall and broadcast slack | >= 0 without exceptions | ready and freeze copies: worst setup +123.2 ps, hold +106.9 ps; reset into gate enables +42.9 ps; wire stages setup +483.1 ps, hold +6.2 ps; no exception on the paths (`make checks`) | +136.4, +93.0; +48.1; +541.5, +7.8 ps | met |
 | Hand-off views | LEF, Liberty SS and FF, SPEF, SDC, GDS, pin order, current map | all written, each Liberty in its own session, check passes (`make handoff`); committed views renewed from run 28 | release 1.0.1's | met |
 
-Still open, none of them a sign-off item: power, 0.7 mW over release 1.1's target (above); a `make
-signoff` from a fresh clone of the release 1.1 commit; sign-off counts the `read_pending` mutant as a
+Still open, none of them a sign-off item: power, 0.7 mW over release 1.1's target (above); sign-off counts the `read_pending` mutant as a
 survivor, which the project's own proof shows equivalent at 3 lanes; CI checks scan chains only on the
 routed design, because they are stitched after the clock tree; the gaps listed under open points in
 `doc/verification.rst`. Figures that rest on the macros' typical-only timing views (macro paths, macro

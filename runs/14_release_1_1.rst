@@ -305,3 +305,41 @@ checks. ``signoff run signoff/precoder_node.toml --release`` on run 29's build, 
 
 in 840 s (the slowest check, ``mutants``). Its figures: setup slack 26.5 ps, hold slack 3.3 ps, power
 95.671 mW, cell area 8,996.2 um2, 50,980 timed endpoints, 14 exceptions over 388 endpoints.
+
+Run 30: power probes on the release's database
+----------------------------------------------
+
+Two probes of what the flow could still take from the power, on run 29's final database, its SS SPEF and
+the workload SAIF of its ``make handoff`` (TT). Neither changes the flow.
+
+By flavour (``scripts/power_groups.tcl``, which now also splits each group by threshold-voltage flavour;
+mW, cells in brackets): other logic SLVT 1.844 (18,608), LVT 1.851 (18,456), RVT 6.597 (95,433, taps,
+fillers and decap cells included); clock tree SLVT 5.058 (1,320); registers RVT 12.481 (12,131), LVT 0.018
+(15); balance cells RVT 0.317 (233), SLVT 0.199 (163). The registers' internal power, 10.656 mW, is their
+clock pins'.
+
+Threshold voltage of the other logic (``scripts/vt_swap_probe.tcl``, SWAP_HI = 60, SWAP_LO = 35, on the
+database and SPEF of run 29's final stage, SS and FF, scan_enable held low). The SLVT, LVT and RVT cells of
+the kit have the same size and pins (their LEF macros differ only in the threshold-voltage layers of the
+obstructions), so a swap on the routed database keeps every wire. Of 10,677 SLVT and LVT cells of the other
+logic (hold cells included), 10,565 had more than 60 ps of setup slack; all in RVT took setup WNS at SS from
++26.5 to -276.2 ps; the 3,563 whose slack fell to 35 ps or less went back (+25.4 ps); 44 pins were then over
+the slew limit (320 ps at SS, the ready and freeze copies' SE pins among them), and 36 cells in their fan-in
+went back, leaving none. 6,966 cells stayed in RVT; setup WNS at SS +25.4 ps (-1.1), hold at FF +3.3 ps
+(unchanged). Power of the cells beside the macros: 28.838 to 28.543 mW (-0.295: other logic 10.292 to
+10.007, registers 12.499 to 12.490 through their lighter clock-to-output loads). Against sign-off's 28.9 mW
+this gives about 28.6 mW, still 0.4 mW over the target of 28.2 mW. Only the power was read after the swap;
+no extraction, sign-off or layout check was run on that database.
+
+Registers with an enable (``scripts/enable_registers.tcl``, generic synthesis of the RTL): of 12,126
+flip-flops, 707 load under an enable of their own ($_DFFE 49, $_SDFFE 546, $_SDFFCE 112); the other 11,419
+take every edge of their clock, gated or not, most of them the product and update lanes' pipeline registers, and the
+RTL's 119 clock gates already stop the stores. At 0.88 uW a register's clock pin (10.656 mW over 12,131),
+gating all 707 in synthesis could save at most 0.62 mW, and less by the gates' own power and the time their
+enables are high; it would also change the clock tree's gated branches, the scan insertion and the
+equivalence of synthesis, so it was not tried.
+
+The two together bound what the flow can still take at under 0.92 mW, which would reach the target only if
+the 707 registers' enables were low nearly all the time, so the power target stays missed: the remaining power is the clock pin
+power of 11,419 registers that the frozen RTL clocks every cycle (10.0 mW by the same figure), the tree that
+drives them (5.1 mW) and the datapath's switching (5.3 mW).

@@ -308,3 +308,13 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0
      - 8,996
      - ``14_release_1_1.rst``
+   * - 30
+     - 28bda7a, probes on run 29's final database
+     - power: by flavour; other logic to RVT by slack (6,966 cells, -0.295 mW, 28.543 mW by group); enable registers counted (707 of 12,126)
+     - +25.4 (probe)
+     - 0
+     - +3.3 (probe)
+     - 
+     - 
+     - 
+     - ``14_release_1_1.rst``

@@ -15,7 +15,8 @@
 #   other_logic      the rest, tap, tie and filler cells included
 #   macros           the macros as their Liberty views give them, and beside them the specification's
 #                    estimate of each macro, which sign-off's power figure uses (marked as an estimate)
-# The groups must add up to OpenSTA's design total within 0.01%, or the script stops.
+# The groups must add up to OpenSTA's design total within 0.01%, or the script stops. A second table splits
+# each group by the cells' threshold-voltage flavour (SLVT, LVT, RVT).
 #
 # Environment: POWER_ODB, POWER_SPEF, POWER_SAIF (default: the build's final database, the hand-off's SS
 # SPEF and the workload SAIF of make handoff; POWER_SPEF=placement takes placement estimates, for a
@@ -124,6 +125,7 @@ set sums [dict create]
 foreach name $names {
     dict set sums $name [list 0 0.0 0.0 0.0 0.0]
 }
+set flavour_sums [dict create]
 set macro_estimate 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set group [group_of $inst]
@@ -138,6 +140,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     lassign [dict get $sums $group] count internal switching leakage total
     lassign $values a b c d
     dict set sums $group [list [incr count] [expr {$internal + $a}] [expr {$switching + $b}] \
+        [expr {$leakage + $c}] [expr {$total + $d}]]
+    set flavour -
+    regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour
+    set key "$group $flavour"
+    if {![dict exists $flavour_sums $key]} {
+        dict set flavour_sums $key [list 0 0.0 0.0 0.0 0.0]
+    }
+    lassign [dict get $flavour_sums $key] count internal switching leakage total
+    dict set flavour_sums $key [list [incr count] [expr {$internal + $a}] [expr {$switching + $b}] \
         [expr {$leakage + $c}] [expr {$total + $d}]]
     if {$group eq "macros"} {
         set master [[$inst getMaster] getName]
@@ -176,6 +187,13 @@ lappend lines [format "all cells but the macros: %.3f mW" [expr {1e3 * $logic}]]
 lappend lines [format "macros, the specification's estimate: %.3f mW (Liberty views: %.3f mW)" $macro_estimate \
     [expr {1e3 * [lindex [dict get $sums macros] 4]}]]
 lappend lines [format "design with the macros' estimate: %.3f mW" [expr {1e3 * $logic + $macro_estimate}]]
+lappend lines "" "by group and threshold-voltage flavour (- for the macros)" \
+    [format "%-19s %7s %11s %11s %11s %11s" group/flavour cells internal_mw switching_mw leakage_mw total_mw]
+foreach key [lsort [dict keys $flavour_sums]] {
+    lassign [dict get $flavour_sums $key] count internal switching leakage total
+    lappend lines [format "%-19s %7d %11.3f %11.3f %11.3f %11.3f" [string map {" " /} $key] $count \
+        [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $total}]]
+}
 set channel [open $report_path w]
 puts $channel [join $lines \n]
 close $channel

@@ -75,7 +75,12 @@ buffers (0.55 mW on run 25's database) reached the registers 45 ps later (450.3 
 balancing) and raised the hold cells at stitching from 317 to 769 (run 26 against run 27), and power recovery
 by resizing (0.13 mW, run 24) cost setup slack, so neither was taken. What remains is the registers' own
 12.5 mW (12,146 flip-flops, clocked every cycle apart from the frozen RTL's 140 gates), the tree's 5.1 mW,
-most of it the registers' clock pin load, and the datapath's 10.3 mW.
+most of it the registers' clock pin load, and the datapath's 10.3 mW. Two probes on run 29's database
+(run 30) bound what is left to the flow: the other logic's SLVT and LVT cells moved to RVT wherever setup
+slack allows (6,966 cells; the flavours share their layouts, so the wires stay) save 0.295 mW for 1.1 ps of
+setup WNS at SS (28.543 mW by group, about 28.6 at sign-off), and gating the 707 registers that have an
+enable of their own could save at most 0.62 mW; the other 11,419 flip-flops take every clock edge in the
+frozen RTL. Neither is in the flow, so release 1.1's 28.9 mW stands.
 
 ## Release 1.0.1
 
@@ -178,6 +183,6 @@ inputs changes.
 | `tests/cases/` | generated bench stimulus and expected outputs |
 | `constraints/` | SDC for the `func` and `shift` modes, the flow's own and the hand-off models' |
 | `flow/` | one Yosys, OpenROAD or KLayout script per stage, the pin order and the hand-off views |
-| `scripts/` | floorplan and scan check, layout figures, stall slack, scan shift and four-state simulations, hand-off check, IR feed points |
+| `scripts/` | floorplan and scan check, layout figures, stall slack, scan shift and four-state simulations, hand-off check, IR feed points; probes run by hand: hold cells by class, power by group and flavour, threshold-voltage swap, registers with an enable |
 | `signoff/` | sign-off configuration, locked limits, generated IR feed points and the pending list |
 | `runs/` | run table, run records, the sign-off figures and the layout pictures |

@@ -609,6 +609,7 @@ These are known gaps of the verification as it stands. Each is still open.
 * The crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the APB block
   alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request.
 * The gate-level bench (sign-off's gate-level check, 24 of 24 items), the scan shift simulation and the
-  four-state simulation pass on the final netlist of run 17. They run without delays, so hold
+  four-state simulation pass on the final netlist of run 29 (release 1.1's files from a fresh clone;
+  sign-off and ``make checks``). They run without delays, so hold
   on the scan links and the shift period rest on static timing alone, and no capture cycle or ATPG pattern is
   simulated.

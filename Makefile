@@ -12,7 +12,7 @@ CLOCK_FILES = flow/clock_arrival.tcl
 HOLD_FILES = flow/repair_hold.tcl
 
 .PHONY: synth scan floorplan place check_floorplan clean handoff handoff_views checks signoff
-.PHONY: layout_figures stall_slack scan_shift four_state check_routed
+.PHONY: layout_figures stall_slack scan_shift four_state check_routed eco_rtl eco_synth eco_handoff eco_handoff_views eco_checks handoff_only
 .PHONY: 1_synth 2_scan 3_floorplan 4_macros 5_grid 6_taps 7_global 8_repair 9_place
 .PHONY: 10_cts 11_stitch 12_groute 13_droute 14_eco 15_fixes 16_hold 17_final route_global route final
 
@@ -115,8 +115,8 @@ HANDOFF_FILES = flow/handoff.tcl flow/handoff_model.tcl flow/liberty_order.tcl f
 	signoff/precoder_node.limits.toml design.json tb/precoder_node_tb.sv $(wildcard tb/models/*.v) \
 	$(wildcard tests/cases/workload/*) rtl/precoder_node.v
 
-handoff: 17_final
-	$(call stage,handoff.done,$(STAGE_FILES) $(HANDOFF_FILES) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds,\
+# the hand-off recipe serves the ECO's folder too, where the database comes from the ECO stages
+HANDOFF_STAGE = $(call stage,handoff.done,$(STAGE_FILES) $(HANDOFF_FILES) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds,\
 		$(shell openroad -version) $(shell verilator --version) $(shell yosys -V),\
 		$(OPENROAD) flow/handoff.tcl && \
 		HANDOFF_CORNER=slow $(OPENROAD) flow/handoff_model.tcl && \
@@ -125,43 +125,89 @@ handoff: 17_final
 		$(OPENROAD) scripts/current_map.tcl && \
 		python3 scripts/check_handoff.py $(BUILD_DIR)/handoff && touch $(BUILD_DIR)/handoff.done)
 
+handoff: 17_final
+	$(HANDOFF_STAGE)
+
+handoff_only:
+	$(HANDOFF_STAGE)
+
 # renews the committed views from the last hand-off build
 handoff_views: handoff
 	cp $(addprefix $(BUILD_DIR)/handoff/,precoder_node.lef precoder_node_SS.lib precoder_node_FF.lib precoder_node_pins.txt) handoff/
 
 # the project's own checks of the final layout and netlist
+# The ECO's checks run the same targets on its folder, with its stages as the prerequisite.
+CHECK_PREREQ ?= 17_final
 LAYOUT_ENV = LAYOUT_ODB=$(BUILD_DIR)/final.odb LAYOUT_SPEF_SLOW=$(BUILD_DIR)/final.spef LAYOUT_SPEF_FAST=$(BUILD_DIR)/final.spef
 
-layout_figures: 17_final
+layout_figures: $(CHECK_PREREQ)
 	$(LAYOUT_ENV) openroad -exit -no_splash -no_init scripts/layout_figures.tcl
 
-stall_slack: 17_final
+stall_slack: $(CHECK_PREREQ)
 	$(LAYOUT_ENV) openroad -exit -no_splash -no_init scripts/stall_slack.tcl
 
-scan_shift: 17_final
+scan_shift: $(CHECK_PREREQ)
 	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/reports/scan_chains.txt
 
-four_state: 17_final
+four_state: $(CHECK_PREREQ)
 	python3 scripts/four_state.py --netlist $(BUILD_DIR)/final.v
 
-check_routed: 17_final
+check_routed: $(CHECK_PREREQ)
 	CHECK_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 OWN_CHECKS = layout_figures stall_slack scan_shift four_state check_routed
 
 # Every check runs, whatever the others gave, and the target fails if any of them failed.
-checks: 17_final
+checks: $(CHECK_PREREQ)
 	@failed=""; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/logs/$$check.log 2>&1; then \
 			echo "$$check: pass"; else echo "$$check: FAIL, see $(BUILD_DIR)/logs/$$check.log"; failed="$$failed $$check"; fi; \
 	done; test -z "$$failed"
 
 # the whole sign-off from a clean checkout: flow to GDS, hand-off views, sign-off and the project's checks
-signoff: 17_final handoff
-	signoff run signoff/precoder_node.toml -j 8; status=$$?; $(MAKE) --no-print-directory checks && exit $$status
+# both releases: release 1.1's configuration on its own views, then the ECO's
+signoff: 17_final handoff eco_final eco_handoff
+	@status=0; \
+	signoff run signoff/precoder_node.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/precoder_node_eco.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco_checks || status=1; \
+	exit $$status
 
 check_floorplan: 9_place
 	CHECK_ODB=$(BUILD_DIR)/9_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# release 1.2: the crossing change as an ECO on release 1.1's routed database
+# The patch is applied to a copy of the RTL, which is synthesized by the same script into a folder of its own.
+ECO_DIR = build/eco
+
+eco_rtl:
+	@rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/
+	cd $(ECO_DIR) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/crossings.patch
+
+eco_synth: eco_rtl
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR)/synth RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.v | sort | tr '\n' ' ')" 1_synth
+
+ECO_FLOW = $(ECO_DIR)/flow
+
+eco_handoff: eco_final
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) handoff_only
+
+eco_handoff_views: eco_handoff
+	@mkdir -p handoff/eco
+	cp $(addprefix $(ECO_FLOW)/handoff/,precoder_node.lef precoder_node_SS.lib precoder_node_FF.lib precoder_node_pins.txt) handoff/eco/
+
+# The ECO adds and removes no flip-flop, so the chains are release 1.1's. The crossing bench runs on the
+# ECO's final netlist beside the project's checks.
+eco_checks: eco_final
+	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs && cp build/flow/reports/scan_chains.txt $(ECO_FLOW)/reports/
+	@status=0; \
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) CHECK_PREREQ= checks || status=1; \
+	if bash eco/run_crossings.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/crossings_netlist.log 2>&1; then \
+		echo "crossings_netlist: pass"; else echo "crossings_netlist: FAIL, see $(ECO_FLOW)/logs/crossings_netlist.log"; status=1; fi; \
+	exit $$status
+
+include eco/eco.mk

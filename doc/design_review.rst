@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work began, and again for three cases found later by reading the plan
-against the requirements. Each row gives the failing case, its severity, the fix now in the specification,
-and the test or run that covers it. Bench runs are those of the verification plan.
+The plan was reviewed before design work began, again for three cases found later by reading the plan
+against the requirements, and once more for release 1.2, whose crossings hold at any ratio of the clocks
+(rows X1 to X7 for the assumptions found in the RTL, E1 to E5 for the ECO that carries the change). Each
+row gives the failing case, its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are those of the verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +225,89 @@ placement parasitics before any correction and the routed figures of run 11.
      - After global placement each copy moves to the centroid of the clock gates and macros that its output
        reaches within four gates, and the placer legalizes it there.
      - copy positions in the global placement report (run 12), ``scripts/stall_slack.tcl`` per copy
+
+   * - X1
+     - Release 1.1 clears the load request's group fields one ``pclk`` cycle after a ``pclk`` reset drops
+       the request, taking the ``clk`` side's copy of the request to fall within that cycle. With ``clk``
+       at 9.97 ns the ``clk`` side takes the cleared fields and loads with a count of zero.
+     - high
+     - The fields have no reset and change only with an accepted start.
+     - crossing bench on release 1.1's RTL (the recorded failure) and on the patched RTL and netlists
+   * - X2
+     - A ``pclk`` reset drops a request that the ``clk`` side has not answered. With a slow ``clk`` the
+       ``clk`` side can still take it, while a start accepted after the reset changes the fields as they
+       are taken.
+     - high
+     - A ``pclk`` reset leaves the request up, so the handshake always completes.
+     - crossing bench, ``pclk`` resets during a request at every ratio
+   * - X3
+     - The acknowledge's synchronizer is held in reset with the ``pclk`` domain, so ``load_busy`` reads low
+       for two ``pclk`` cycles after a ``pclk`` reset during a load. A start accepted then is answered by
+       the running load's acknowledge and is lost, at any ratio of the clocks.
+     - high
+     - The acknowledge's synchronizer has no reset.
+     - crossing bench, start after ``pready`` rises during a load
+   * - X4
+     - The synchronizer of ``compute_reset`` is held in reset with the ``pclk`` domain, so after a ``pclk``
+       reset inside a ``clk`` reset a start is accepted for two cycles and then dropped without
+       ``pslverr``.
+     - medium
+     - The synchronizer of ``compute_reset`` has no reset.
+     - crossing bench, resets of both domains
+   * - X5
+     - The 64 ``clk`` cycles of ``rst_n`` let the ``pclk`` side see ``compute_reset`` only while ``pclk``
+       is no slower than about 20 ns. With ``pclk`` at 40 ns a request outlives the ``clk`` reset and the
+       counters never read zero.
+     - medium
+     - ``rst_n`` is held for at least 64 ``clk`` cycles and at least 5 ``pclk`` cycles.
+     - crossing bench with ``pclk`` at 40 ns and ``rst_n`` at its minimum
+   * - X6
+     - The counter copy is at most 200 ns old only near the functional clocks. With ``clk`` at 40 ns a round
+       of the counter handshake alone takes up to 400 ns.
+     - low
+     - The age is given as 12 ``pclk`` cycles plus 8 ``clk`` cycles (128 ns in ``func``). The first copy
+       after a ``pclk`` reset can be older by the length of the reset, since the ``clk`` side holds its copy
+       through it.
+     - crossing bench, every counter read against the model's history
+   * - X7
+     - Without its reset the load request has no defined value at power-up until the ``pclk`` side has
+       seen ``compute_reset``.
+     - low
+     - At power-up ``presetn`` rises at least 4 ``clk`` cycles plus 2 ``pclk`` cycles after ``rst_n``
+       falls.
+     - crossing bench power-up at each ratio, the locked testbench, four-state simulation on the ECO's
+       netlist
+
+   * - E1
+     - Editing ``rtl/`` or release 1.1's sign-off configuration in place would break the lock and the
+       rebuild of release 1.1.
+     - high
+     - Release 1.1's files stay as they are. The change is a patch that ``make`` applies to a copy, with a
+       sign-off configuration of its own.
+     - the base verdict of ``make signoff``
+   * - E2
+     - Copying only the changed registers' cones would leave ``pslverr`` and ``prdata`` on release 1.1's
+       logic, since ``load_busy`` and the start refusal reach them combinationally.
+     - high
+     - Every compare point (registers, output ports, macro inputs) of the two syntheses is compared, and
+       each changed one is patched.
+     - the ECO's compare report and sign-off's ``equiv`` against the patched synthesis
+   * - E3
+     - An ordinary incremental route in the west port band moves the trunk root and the west tap's wires,
+       and with them every register's insertion.
+     - high
+     - Every other net is held as special wiring in a scratch session, and only the patch's and the
+       spares' nets are routed and spliced in.
+     - ``nets_rerouted`` and the insertion figures beside release 1.1's
+   * - E4
+     - A new ``clk``-side flip-flop, or a dead one whose clock is tied, changes the tree's sinks.
+     - medium
+     - Each such flip-flop is listed under the ECO's frozen exceptions. The patch adds and removes none, and
+       the spare flip-flops have their clock tied low.
+     - sign-off's ``frozen`` check (``clock_tree``)
+   * - E5
+     - A new bound that moves what the locked testbench asserts at 1.0 and 10 ns would block the release.
+     - high
+     - The bounds are chosen to give the functional clocks' figures (64 ns of ``rst_n``, 40 ns of
+       ``presetn``).
+     - the locked testbench on the patched RTL (sign-off's ``bench`` in the ECO's configuration)

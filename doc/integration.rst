@@ -54,8 +54,11 @@ place each one by its subcarrier and see a lost vector.
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other. ``clk`` must run at least three
-times as fast as ``pclk``, because the crossings between them rest on it. The chip tree ends at each clock
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other. From release 1.2 the crossings
+between them hold at any ratio of the two clocks, so ``clk`` may run from a reference or a test clock slower
+than ``pclk`` while the PLL locks, and firmware may load channels then. Release 1.1 needs ``clk`` to run at
+least three times as fast as ``pclk``, and no ``LOAD_START`` in the first two ``pclk`` cycles after ``pready``
+rises. The chip tree ends at each clock
 pin, and the insertion delay from the pin to the block's registers and macros is in the timing models as the
 minimum and maximum clock tree path, with the 5% on-chip variation of the block's constraints.
 
@@ -84,9 +87,13 @@ and 32.0 ps at FF on the extracted design. The range also holds the 5% on-chip v
 Resets
 ------
 
-``rst_n`` must be held low for at least 64 ``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles.
-Either may be applied alone. Each is asynchronous at its pin and passes a two-flop synchronizer in its own
-domain, so the synchronized reset follows the pin by two to three cycles of its clock at both edges.
+``rst_n`` must be held low for at least 64 ``clk`` cycles and at least 5 ``pclk`` cycles, and ``presetn`` for
+at least 4 ``pclk`` cycles (64 ns and 40 ns in ``func``). Either may be applied alone. At power-up both are
+applied with both clocks running, and ``presetn`` must rise at least 4 ``clk`` cycles plus 2 ``pclk`` cycles
+after ``rst_n`` falls, so that the APB block has seen the compute domain's reset. Each reset is asynchronous
+at its pin and passes a two-flop synchronizer in its own domain, so the synchronized reset follows the pin by
+two to three cycles of its clock at both edges. Release 1.1 asks 64 ``clk`` cycles of ``rst_n`` and relies on
+its ratio of the clocks for the rest.
 
 Register access sequences
 -------------------------
@@ -104,16 +111,19 @@ the next one.
 Reading counters
 ~~~~~~~~~~~~~~~~
 
-Each read returns the latest copy of the four counters, which is at most 200 ns old. All four come from one
+Each read returns the latest copy of the four counters, which is at most 12 ``pclk`` cycles plus 8 ``clk``
+cycles old (128 ns in ``func``), except that the first copy after a ``pclk`` reset can be older by the
+length of that reset. All four come from one
 copy, but reads in successive transfers can come from successive copies.
 
 Around resets
 ~~~~~~~~~~~~~
 
 After ``presetn`` rises, a transfer waits on ``pready`` for two to three ``pclk`` cycles, and every register
-reads its reset value. While ``STATUS.compute_reset`` is set, the counters read zero, a pending load request
-is dropped and ``LOAD_START`` is refused. A load that the ``clk`` domain had already taken before a reset of
-the ``pclk`` domain runs to its end, and ``load_busy`` stays set until it has.
+reads its reset value but ``STATUS``, which follows the compute domain throughout. While
+``STATUS.compute_reset`` is set, the counters read zero, a pending load request is dropped and ``LOAD_START``
+is refused. A reset of the ``pclk`` domain leaves the load handshake alone: a start accepted before it is
+loaded, and ``load_busy`` stays set until the load has ended.
 
 Power
 -----

@@ -230,11 +230,19 @@ Where requests meet
      - the reset still clears every register, because the clock gates are forced open in reset
    * - reset of the ``clk`` domain during a load
      - the load ends; words written so far stay; ``load_busy`` falls once the ``pclk`` side sees the reset
-   * - reset of the ``pclk`` domain during a load
-     - the load runs to its end, and ``load_busy`` stays set until it has, because the acknowledge is held
-       for the whole load
+   * - reset of the ``pclk`` domain after an accepted ``LOAD_START``, before or during the load
+     - the request is kept and taken, the load runs to its end, and ``load_busy`` stays set until it has,
+       with no gap after the reset, because the acknowledge is held for the whole load and its synchronizer
+       has no reset
    * - APB read of a counter while it changes
-     - returns the last complete copy, at most 200 ns old; all four counters come from one copy
+     - returns the last complete copy, at most 12 ``pclk`` cycles plus 8 ``clk`` cycles old (128 ns in
+       ``func``), or older by the length of a ``pclk`` reset for the first copy after it; all four
+       counters come from one copy
+   * - ``clk`` at any period against ``pclk``, slower than ``pclk`` included
+     - every crossing behaves as above; a load request, its acknowledge and a counter copy take longer in
+       ``pclk`` cycles, within the bounds of the specification's crossings section
+   * - ``LOAD_START`` in the first ``pclk`` cycles after ``presetn`` rises, while a load still runs
+     - refused with ``pslverr``, because ``load_busy`` is still set
    * - APB access in the first ``pclk`` cycle after ``presetn`` rises
      - waits until the synchronized reset ends (two to three cycles), then completes normally
 

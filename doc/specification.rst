@@ -336,7 +336,8 @@ to a read-only register and a refused load start, and such a write changes nothi
      - vectors sent on transmit out, 32 bits, wrapping
 
 The counters live in the ``clk`` domain and are reset only by its reset. A four-phase handshake copies all
-four of them at once to the ``pclk`` domain, so a read returns a consistent set that is at most 200 ns old.
+four of them at once to the ``pclk`` domain, so a read returns a consistent set that is at most 12 ``pclk``
+cycles plus 8 ``clk`` cycles old (128 ns in ``func``).
 While ``compute_reset`` is set they read zero.
 
 Clocking
@@ -406,22 +407,70 @@ Macro enables are off in both cases.
 Crossings
 ~~~~~~~~~
 
-Configuration (the load request with its group fields) crosses from ``pclk`` to ``clk`` with a four-phase
-request and acknowledge. The group fields are held while the request is up. The ``clk`` side raises the
-acknowledge when it takes the request and holds it until the load has finished and the request has fallen,
-so ``STATUS.load_busy``, the request or the synchronized acknowledge, covers the whole load even across a
-reset of the ``pclk`` domain. The crossings assume that ``clk`` runs at least three times as fast as
-``pclk``, as it does in ``func``. The counters cross the other way in a four-phase handshake of their own, the ``clk`` side
-holding its copy while its request is up. The ``clk`` domain's reset state crosses to ``pclk`` through a
-synchronizer. Every synchronizer has two stages.
+Configuration (the load request with its group fields) crosses from ``pclk`` to ``clk`` in a four-phase
+handshake. An accepted ``LOAD_START`` latches the group fields and raises the request. The ``clk`` side
+takes the fields in its idle state once its synchronized copy of the request is high, raises the
+acknowledge, and holds it until the load has finished and its copy of the request has fallen. The ``pclk``
+side drops the request once its synchronized copy of the acknowledge is high. A start is accepted only while
+the request and the synchronized acknowledge are both low, so the fields are steady whenever the ``clk``
+side can take them. ``STATUS.load_busy`` is the request or the synchronized acknowledge and covers the
+whole load.
+
+The counters cross the other way in a four-phase handshake of their own. The ``clk`` side copies all four
+counters as it raises its request and holds the copy while the request is up. The ``pclk`` side takes the
+copy in the cycle after its synchronized request rises and answers with its acknowledge. The ``clk``
+domain's reset state (``compute_reset``) crosses to ``pclk`` through a synchronizer.
+
+Every synchronizer has two stages, so a level is seen within three cycles of the receiving clock. The
+synchronizers of ``compute_reset`` and of the load acknowledge have no reset, so that they follow the
+``clk`` side through a reset of the ``pclk`` domain. The group fields have no reset either. The crossings
+hold at any ratio of ``clk`` to ``pclk``. Where a bound in time remains, it is given in cycles of both
+clocks below, with its value in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Cycles
+     - In ``func``
+   * - age of the counter copy that a read returns
+     - at most 12 ``pclk`` cycles plus 8 ``clk`` cycles
+     - 128 ns
+   * - first copy after a reset of either domain ends
+     - within 12 ``pclk`` cycles plus 8 ``clk`` cycles
+     - 128 ns
+   * - ``rst_n`` low
+     - at least 64 ``clk`` cycles and at least 5 ``pclk`` cycles
+     - 64 ns
+   * - ``presetn`` low
+     - at least 4 ``pclk`` cycles
+     - 40 ns
+   * - ``presetn`` rising at power-up
+     - at least 4 ``clk`` cycles plus 2 ``pclk`` cycles after ``rst_n`` falls
+     - 24 ns
+
+A copy is taken at most 4 ``pclk`` cycles after the ``clk`` side raises its request, and one round of the
+counter handshake takes at most 8 ``pclk`` cycles plus 8 ``clk`` cycles, which gives the age. A reset of the
+``pclk`` domain clears the copies but not the ``clk`` side's held copy, so the first copy after it can be one
+that was held through the reset, older than the bound by the length of the reset (counted from ``presetn``
+falling to ``pready`` rising). The bounds on the resets are derived in the next section.
+
+Release 1.1 made three further assumptions, which release 1.2 removes. It cleared the group fields one
+``pclk`` cycle after a ``pclk`` reset dropped the request, taking the ``clk`` side's copy of the request to
+fall within that cycle. It dropped a request that the ``clk`` side had not yet answered at a ``pclk`` reset,
+although the ``clk`` side could still take it. Its ``pclk`` synchronizers were held in reset with the
+``pclk`` domain, so ``load_busy`` read low for two cycles after a ``pclk`` reset during a load, and a start
+accepted then was lost. Release 1.1 therefore needs ``clk`` to run at least three times as fast as ``pclk``,
+and no start in the first two ``pclk`` cycles after ``pready`` rises.
 
 Resets
 ~~~~~~
 
 ``rst_n`` (``clk``) and ``presetn`` (``pclk``) are active low and asynchronous at their pins. Each passes a
-two-flop synchronizer in its own domain, and every flip-flop is reset synchronously from it, because no
-ASAP7 scan flip-flop has an asynchronous reset. The synchronized reset follows the pin by two to three
-cycles of its clock at both edges.
+two-flop synchronizer in its own domain, and every flip-flop but the stages of the two ``pclk`` synchronizers
+named above and the group fields is reset synchronously from it, because no ASAP7 scan flip-flop has an
+asynchronous reset. The synchronized reset follows the pin by two to three cycles of its clock at both
+edges.
 
 A reset of the ``clk`` domain alone:
 
@@ -434,16 +483,21 @@ A reset of the ``clk`` domain alone:
 * makes the ``pclk`` side drop a pending load request once it sees ``compute_reset``, and read the counters
   as zero; the APB registers keep their values.
 
-A reset of the ``pclk`` domain alone clears the APB registers and the ``pclk`` halves of both handshakes,
-and holds ``pready`` low. A load already taken by the ``clk`` domain runs to its end. The compute path
-is not disturbed.
+A reset of the ``pclk`` domain alone clears the APB registers, the counter copies and the ``pclk`` half of
+the counter handshake, and holds ``pready`` low. It leaves the load handshake alone: a request already made
+is taken by the ``clk`` domain and runs to its end, and ``STATUS.load_busy`` stays set until it has, with
+no gap after the reset. The compute path is not disturbed.
 
-The minimum lengths are 64 cycles of ``clk`` for ``rst_n`` and 4 cycles of ``pclk`` for ``presetn``.
-64 ns lets the ``pclk`` domain see ``compute_reset`` at least once (two synchronizer stages and one
-register at 10 ns) before the ``clk`` domain leaves reset, so that a load request never outlives a reset of
-the ``clk`` domain. Four ``pclk`` cycles cover the synchronizer and one register. Shorter pulses are outside
-this specification. No port accepts a transfer while the logic behind it is in reset: ring-in beats and
-channel words are ignored then, and APB transfers wait on ``pready``.
+``compute_reset`` rises at most 4 ``clk`` cycles after ``rst_n`` falls, the ``pclk`` side sees it within
+3 ``pclk`` cycles and drops a pending request at the next edge. The ``clk`` side's copy of the request is
+held clear in reset and samples the request again at least one ``clk`` cycle after ``rst_n`` rises. The
+request is therefore down before the ``clk`` domain leaves reset when ``rst_n`` is low for 3 ``clk`` cycles
+plus 4 ``pclk`` cycles, which the minimum of 64 ``clk`` and 5 ``pclk`` cycles covers at any ratio, so that a
+load request never outlives a reset of the ``clk`` domain. Four ``pclk`` cycles of ``presetn`` cover its
+synchronizer and one register. At power-up the request has no defined value until the ``pclk`` side has
+seen ``compute_reset``, so ``presetn`` must not rise before that. Shorter pulses are outside this
+specification. No port accepts a transfer while the logic behind it is in reset: ring-in beats and channel
+words are ignored then, and APB transfers wait on ``pready``.
 
 Modes and test
 --------------

@@ -329,6 +329,58 @@ then clear all four. ``DISCARD_COUNT`` itself is driven to its limit at the port
 unless the run ends with ``BENCH PASS``. ``RTL_DIR`` selects another copy of the RTL. Sign-off does not run
 this bench.
 
+Crossing bench
+--------------
+
+``eco/tb/crossings_tb.sv`` checks release 1.2's crossings at the ports of the whole node, against a model of
+the APB registers, the load handshake and the counter copy written from the specification's register map,
+crossings and resets. It runs once for each ratio of the clocks below, each from its own ``pclk`` phase, and
+once more to bring ``DISCARD_COUNT`` to saturation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - ``pclk``
+   * - 1.0, 3.0, 9.97, 10.0, 10.03, 25 and 40 ns
+     - 10 ns
+   * - 1.0 ns
+     - 2.5 and 40 ns
+
+Each run makes loads (``LOAD_CONFIG``, ``LOAD_START``, ``STATUS`` polled, 32 words a group fed and counted,
+``channel_ready`` falling after the last), refused starts (while ``load_busy``, while ``compute_reset``, a
+count of 0, a first group plus count over 24), and 16 rounds of resets of either domain at random points
+at or above their minimum lengths, among them resets during a load request before the ``clk`` side answers,
+during a load and during a counter copy. ``STATUS``, ``pslverr``, ``prdata``, the number of words taken
+and every ``DISCARD_COUNT`` read are checked. A read must equal the model's count at some time within the
+age bound, or zero where the specification allows zero. The first copy after a ``pclk`` reset is allowed
+until 15 ``pclk`` cycles plus 8 ``clk`` cycles after ``presetn`` rises (``--strict-age`` applies the bound
+without the reset's length, and the patched RTL then fails on that held copy, as the specification says
+it may).
+
+``bash eco/run_crossings.sh`` builds the bench in Icarus Verilog with the patched RTL, which must pass every
+run, and with release 1.1's RTL, which must fail every run but the saturation run with its recorded line,
+the first being
+
+    BENCH FAIL clk 9.97 ns pclk 10.00 ns, pclk reset during a load request 0: STATUS: expected load_busy 1 compute_reset 0, seen 00000000
+
+Any other line, a pass, a time-out or a compile error fails that mode. The recorded miss is the gap in
+``load_busy`` after a ``pclk`` reset (review row X3), which shows at every ratio. The count-zero load of
+review row X1 comes later in the same step and is not reached, because the bench stops at its first miss.
+``bash eco/run_crossings.sh netlist FILE`` runs the bench on a flat netlist with the kit's cell models
+(about 18 minutes on four cores), and ``make eco_checks`` runs it on the ECO's final netlist.
+
+``bash eco/run_mutants.sh`` applies each of the 16 mutants of ``eco/mutants.txt`` to a copy of the patched
+RTL and runs the bench on it. 15 are caught. ``counter_take_level`` (the copy taken in every cycle of the
+synchronized request) survives, because the ``clk`` side holds its copy while its request is up, so the
+extra takes load the same value. Four mutants are first caught by an unknown ``STATUS`` at power-up.
+
+The bench's own limits: only the number of words of a load is seen, not the words or the first group,
+which would need a sweep through the compute path. Only ``DISCARD_COUNT`` moves, so the other three counters
+and the consistency of one copy are not checked here. The time allowed for ``load_busy`` to fall after the
+last word (16 ``clk`` cycles plus 6 ``pclk`` cycles) is the bench's, since the specification gives none.
+Netlist runs have no delays.
+
 Proof of the read_pending mutant
 --------------------------------
 
@@ -606,8 +658,9 @@ These are known gaps of the verification as it stands. Each is still open.
 * The pending beat, the held ``channel_valid`` and the held access rest on the bench's exact reset timing.
   The specification allows two to three cycles from pin to synchronized reset, and the bench checks the two
   that its timing gives.
-* The crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the APB block
-  alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request.
+* Release 1.1's crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the
+  APB block alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request. Release 1.2
+  removes the assumption, and the crossing bench above covers it.
 * The gate-level bench (sign-off's gate-level check, 24 of 24 items), the scan shift simulation and the
   four-state simulation pass on the final netlist of run 29 (release 1.1's files from a fresh clone;
   sign-off and ``make checks``). They run without delays, so hold

@@ -287,6 +287,18 @@ def read_chains(path):
     return [summary[chain] for chain in range(CHAINS)]
 
 
+def tied_clock_flops(netlist, names):
+    # spare flip-flops of an ECO take their clock from a tie-low cell and are no registers of the design
+    tied = set(re.findall(r"^\s*TIELO\w*\s+\S+\s*\(\s*\.L\(\s*([^)\s]+)\s*\)", netlist.text, re.M))
+    spares = set()
+    for name in names:
+        found = re.search(r"^\s*SDF\w*\s+\\?" + re.escape(name) + r"\s*\((.*?)\);", netlist.text, re.M | re.S)
+        clock = re.search(r"\.CLK\(\s*([^)\s]+)\s*\)", found.group(1)) if found else None
+        if clock and clock.group(1) in tied:
+            spares.add(name)
+    return spares
+
+
 def check_coverage(chains, netlist):
     # every scan flip-flop on exactly one chain, with the pin that the report names
     seen = {}
@@ -301,6 +313,10 @@ def check_coverage(chains, netlist):
             if not master.startswith("SDF") or output not in ("Q", "QN"):
                 raise CheckError(f"{name} of chain {number} is a {master} with output {output}, not a scan flip-flop")
     unchained = [name for name in netlist.scan_flops() if name not in seen]
+    spares = tied_clock_flops(netlist, unchained)
+    if spares:
+        print(f"{len(spares)} spare scan flip-flops with their clock tied low are on no chain and left out")
+    unchained = [name for name in unchained if name not in spares]
     if unchained:
         raise CheckError(f"{len(unchained)} scan flip-flops are on no chain, first {unchained[0]}")
     unscanned = sorted(name for name, master in netlist.cells.items() if re.match(r"(DFF|DHL|DLL)", master))

@@ -1,0 +1,115 @@
+include = ["signoff/precoder_node_eco.limits.toml", "signoff/power_sources.toml"]
+name = "precoder_node_eco"
+design = "eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/synth/1_synth.v"
+odb = "build/eco/flow/final.odb"
+gds = "build/eco/flow/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# unused apb bits
+[[allow]]
+what = "unread_input"
+names = [
+    "paddr[0]", "paddr[1]",
+    "pwdata[5]", "pwdata[6]", "pwdata[7]",
+    "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
+    "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]",
+    "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
+]
+reason = "the APB registers are word addressed, and LOAD_CONFIG is the only register that stores write data, in bits 4 to 0 and 12 to 8"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["clk_reset.first_stage_reg"]
+modes = ["func"]
+reason = "rst_n is asynchronous at its pin and is sampled as data by a two-flop synchronizer in clk, because no ASAP7 scan flip-flop has an asynchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["pclk_reset.first_stage_reg"]
+modes = ["func"]
+reason = "presetn is asynchronous at its pin and is sampled as data by a two-flop synchronizer in pclk, because no ASAP7 scan flip-flop has an asynchronous reset"
+
+# clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["compute_reset_reg"]
+reason = "the clk domain's reset state is a level of at least 64 clk cycles, which the pclk side sees through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["counters.counter_request_reg", "channels.load_acknowledge_reg"]
+reason = "the counter request and the load acknowledge are four-phase handshake levels, each held until the pclk side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["counters.held_*"]
+to = ["registers.*_copy*"]
+reason = "the counter copy is held while the counter request is up, and pclk takes it once its synchronized request has risen"
+
+# pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.load_request_reg", "registers.counter_acknowledge_reg"]
+reason = "the load request and the counter acknowledge are four-phase handshake levels, each held until the clk side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.load_first*", "registers.load_count*"]
+to = ["channels.first_group*", "channels.group_count*"]
+reason = "the group fields are held while the load request is up, and clk takes them in the idle state once its synchronized request has risen"
+
+# the ECO on release 1.1's routed database
+[frozen]
+start = "build/flow/final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = []
+reason = "release 1.2 changes the APB block's crossings by a functional ECO on release 1.1's routed database"
+
+# committed hand-off views, against those that make eco_handoff has just built
+[[rebuilt]]
+committed = "handoff/eco/precoder_node.lef"
+built = "build/eco/flow/handoff/precoder_node.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/precoder_node_SS.lib"
+built = "build/eco/flow/handoff/precoder_node_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/precoder_node_FF.lib"
+built = "build/eco/flow/handoff/precoder_node_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/eco/precoder_node_pins.txt"
+built = "build/eco/flow/handoff/precoder_node_pins.txt"

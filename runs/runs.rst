@@ -318,3 +318,23 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 
      - 
      - ``14_release_1_1.rst``
+   * - 31
+     - 42147f6
+     - release 1.2's patched RTL: locked testbench, crossing bench on both releases' RTL and the patched synthesis, crossing mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``15_release_1_2.rst``
+   * - 32
+     - 42147f6, on run 29's final database
+     - release 1.2's ECO stages: compare points, patch (67 cells added, 51 removed), spares (374 cells), held-net route not converged
+     - 
+     - 
+     - 
+     - 
+     - 8 to 240 (route rounds)
+     - 
+     - ``15_release_1_2.rst``

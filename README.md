@@ -8,6 +8,30 @@ the step to the antenna's transmit sample and subtracts step times column from t
 forwards. After a vector's second sweep the samples go to the IFFT. Three user lanes process one vector every
 64 cycles (15.6 M vectors/s against 11.5 M needed).
 
+## Release 1.2, in progress
+
+Release 1.2 makes the crossings between `clk` and `pclk` hold at any ratio of the two clocks, so `clk` may
+run from a reference or a test clock while the PLL locks (release 1.1 needs `clk` at least three times as
+fast as `pclk`). It is a functional ECO on release 1.1's routed database: the RTL change is
+`eco/crossings.patch`, which `make eco_rtl` applies to a copy in `build/eco/rtl/`, and the stages of
+`eco/eco.mk` compare the two syntheses, copy the changed cones into the database, place spare cells and
+route the new nets with every other net held. `signoff/precoder_node_eco.toml` is its sign-off
+configuration. Release 1.1's files are unchanged, and release 1.1 (commit 26c4cee) is the release that
+ships until release 1.2 is signed off.
+
+What stands (runs 31 and 32, `runs/15_release_1_2.rst`, commit 42147f6):
+
+| Figure | Release 1.2 | Status |
+|---|---|---|
+| Locked testbench on the patched RTL | sign-off `lock`, `design`, `bench`: 3, 14 and 16 items passed | met |
+| Crossing bench (9 ratios, saturation) | patched RTL 10 of 10, patched synthesis netlist 10 of 10; release 1.1's RTL fails 9 of 10 with the recorded line | met on RTL and synthesis; ECO netlist not yet built |
+| Mutants of the crossing logic | 15 of 16 caught, one equivalent at the ports | met |
+| Compare points changed | 15 register next states of 25,925 points; outputs (`pslverr`, `prdata` among them) unchanged | reported |
+| Patch | 67 cells added, 51 removed, no flip-flop added or removed, none moved | reported |
+| Spares | 34 clusters, 374 cells, farthest register 22.98 um (about 25), 36.1 nW at TT | met |
+| Route of the patch with other nets held | did not converge: 44 held nets released by the fifth round, violations rising in the west port band | open |
+| `equiv`, `frozen`, timing, layout, power, hand-off views | not run: no final database yet | open |
+
 ## Release 1.1
 
 Release 1.1 recovers what the closure of release 1.0 spent, with the same RTL (frozen at commit 0555c43's
@@ -151,7 +175,8 @@ The test command, which CI runs, is:
     bash .ci/run
 
 It runs the reference model's tests, sign-off of the lock, design, bench, coverage and mutants, the residual
-loop check, the counter bench, the `read_pending` proof, the flow through detailed placement (whose global
+loop check, the counter bench, the `read_pending` proof, release 1.2's patched RTL (sign-off of its lock,
+design and bench, the crossing bench on both releases' RTL, and the crossing mutants), the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
 at commit 26c4cee, release 1.1 ("ci: 8 passed, 0 failed", 1,033 s on seven cores, beside a sign-off run on
@@ -165,7 +190,11 @@ the other cores); at 108603c it took 1,007 s, and 763 s alone at d1d44a8.
 | `make handoff` | LEF abstract, Liberty at SS and FF (one session each), SPEF, SDC, GDS, netlist, pin order and current map in `build/flow/handoff/`, with their check (about 16 minutes) |
 | `make handoff_views` | copies the LEF abstract, both Liberty models and the pin order into `handoff/`, which sign-off compares with each new build |
 | `make checks` | the project's own checks of the final layout and netlist: layout figures, stall slack, scan shift, four-state simulation and the floorplan check |
-| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off and `make checks` |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off and `make checks`, then the same for release 1.2's ECO (`signoff/precoder_node_eco.toml`, `make eco_checks`) |
+| `make eco_rtl`, `make eco_synth` | release 1.2's patched RTL in `build/eco/rtl/` and its synthesis in `build/eco/synth/` |
+| `make eco_final` | the ECO on release 1.1's `final.odb`: compare points, patch, spares, held-net route, outputs in `build/eco/flow/` |
+| `make eco_handoff`, `make eco_handoff_views`, `make eco_checks` | the ECO's hand-off views, their copy into `handoff/eco/`, and the project's checks with the crossing bench on the ECO's netlist |
+| `bash eco/run_crossings.sh`, `bash eco/run_mutants.sh` | the crossing bench on the patched RTL and on release 1.1's RTL (its recorded failure), and the crossing mutants |
 | `make check_floorplan` | floorplan, pin and scan check of the placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
 

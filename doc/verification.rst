@@ -658,6 +658,18 @@ These are known gaps of the verification as it stands. Each is still open.
 * The pending beat, the held ``channel_valid`` and the held access rest on the bench's exact reset timing.
   The specification allows two to three cycles from pin to synchronized reset, and the bench checks the two
   that its timing gives.
+* A second crossing bench, written from the same sections of the specification and not kept in the
+  repository, gave these results on the patched RTL and on release 1.1's RTL (its own runs, seed 2). Release
+  1.1 failed at ``clk`` 9.97 ns when ``presetn`` fell one to two ``pclk`` cycles before the edge that accepted
+  ``LOAD_START``: the fields were cleared a cycle later, the ``clk`` side took a count of zero, and
+  ``channel_ready`` stayed high after the 128 words of a load of four groups (review row X1). Three of its
+  mutants survived: release 1.1's clear of the fields put back as ``reset & ~load_request`` (in release 1.2
+  the request is still up through a ``pclk`` reset, so the clear cannot act before the ``clk`` side has taken
+  the fields), the counter copy taken in every cycle of the synchronized request, and the copy taken as the
+  request falls, whose reads stayed within the age bound (116 of 130 ns at the functional clocks), so only a
+  tighter bound would catch it. With ``ring_out_ready`` and ``tx_ready`` held low in an early trial, an idle
+  node did not raise ``channel_ready`` within 64 cycles. That may conflict with the specification's "the
+  readies do not hold the load" and has not been followed up.
 * Release 1.1's crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the
   APB block alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request. Release 1.2
   removes the assumption, and the crossing bench above covers it.

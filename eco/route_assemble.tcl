@@ -153,9 +153,9 @@ foreach {match type sources x1 y1 x2 y2 layer} [read_markers $check_report] {
 }
 
 # actions
-# Held nets in a marker are released. A spacing marker against a clock net, or one with no held net in
-# it, becomes a keepout on its layer for the next round, 0.05 um wider than the marker, so that the
-# routed net stays clear. A short with a clock net or a new cell cannot be routed away and stops the stage.
+# A spacing marker becomes a keepout on its layer for the next round, 0.05 um wider than the marker, so
+# that the routed net moves away and the held net keeps its wires. A short releases the held nets in it.
+# A short with a clock net or a new cell cannot be routed away and stops the stage.
 set release [dict create]
 set keepouts {}
 set blocked {}
@@ -174,13 +174,17 @@ foreach {match type sources x1 y1 x2 y2 layer} $markers {
             lappend held $name
         }
     }
+    if {$type ne "Short"} {
+        lappend keepouts [list $layer [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}] $place]
+        continue
+    }
     foreach name $held {
         if {![dict exists $release $name]} {
             dict set release $name "round $round: $place on regular wires, against [join [concat [lsearch -all -inline -not $nets $name] $insts] {, }]"
         }
     }
     if {[llength $held] && ![llength $clock]} continue
-    if {$type eq "Short" && ([llength $clock] || [llength $insts])} {
+    if {[llength $clock] || [llength $insts]} {
         lappend blocked "$place between [join [concat $nets $insts] {, }]"
     } else {
         lappend keepouts [list $layer [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}] $place]

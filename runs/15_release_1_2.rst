@@ -102,7 +102,12 @@ routed the 158 patch and spare nets in 58 minutes and left 8 violations, M2 shor
 patch nets against held wires. The stage then releases the held nets that a violation names and routes
 again. By the fifth round 44 held nets had been released, most of them for corner spacing on M2 and M3
 among the dense wires around the patch cells at x = 2 to 7 um, and the violations rose (240 at a fifth of
-the fifth round). No final database was written, so the ECO has no sign-off figures yet.
+the fifth round). A later trial placed the patch cells with a cost for held M2 wires and V1 cuts over their
+sites. Its scratch route was clean in the second round (one held net released in the first), but the check
+of the assembled design found 23 markers that involve the patch, the spares or the new fill. The scratch
+session sees the held nets as special wiring, and the markers (corner spacing on M2 and M3 among them)
+appear only once those wires are regular again. Why the router accepts them against special wiring has not
+been established. No final database was written, so the ECO has no sign-off figures yet.
 
 Open
 ----

@@ -29,7 +29,7 @@ What stands (runs 31 and 32, `runs/15_release_1_2.rst`, commit 42147f6):
 | Compare points changed | 15 register next states of 25,925 points; outputs (`pslverr`, `prdata` among them) unchanged | reported |
 | Patch | 67 cells added, 51 removed, no flip-flop added or removed, none moved | reported |
 | Spares | 34 clusters, 374 cells, farthest register 22.98 um (about 25), 36.1 nW at TT | met |
-| Route of the patch with other nets held | did not converge: 44 held nets released by the fifth round, violations rising in the west port band | open |
+| Route of the patch with other nets held | not clean: the first trial released 44 held nets by its fifth round with violations rising in the west port band; a later one routed clean in the scratch session but left 23 markers on the assembled design | open |
 | `equiv`, `frozen`, timing, layout, power, hand-off views | not run: no final database yet | open |
 
 ## Release 1.1
@@ -179,7 +179,8 @@ loop check, the counter bench, the `read_pending` proof, release 1.2's patched R
 design and bench, the crossing bench on both releases' RTL, and the crossing mutants), the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
-at commit 26c4cee, release 1.1 ("ci: 8 passed, 0 failed", 1,033 s on seven cores, beside a sign-off run on
+at commit 42147f6 ("ci: 12 passed, 0 failed", 1,498 s on seven cores, beside ECO runs on the other cores),
+and at commit 26c4cee, release 1.1 ("ci: 8 passed, 0 failed", 1,033 s on seven cores, beside a sign-off run on
 the other cores); at 108603c it took 1,007 s, and 763 s alone at d1d44a8.
 
 | Command | Result |

@@ -109,8 +109,42 @@ session sees the held nets as special wiring, and the markers (corner spacing on
 appear only once those wires are regular again. Why the router accepts them against special wiring has not
 been established. No final database was written, so the ECO has no sign-off figures yet.
 
+A database assembled by hand from the second round of that trial (not a stage output, not in the record)
+gave these figures, with sign-off's ``--only`` runs on it. Placement passed 4 of 4. Routing failed on the 23
+markers, with no open or short. ``equiv``, ``structure`` and ``frozen`` stopped, because each spare cluster's
+tie net has the name of its tie cell (``spare_NN_tie_lo``), which the written netlist cannot hold. On a copy
+with the 34 tie nets renamed, ``equiv`` passed 6 of 6 and ``structure`` 7 of 7. ``frozen`` failed only on
+placement (the 51 removed gates) and on the clock tree (the 34 spare flip-flops), which its exception
+list must name. 164 nets had new wires: 101 new, 62 patch nets routed again and one released net. Every clock
+net and the trunk kept release 1.1's wires. Timing on it, from the ECO's own timing script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``func``
+     - +42.8
+     - +17.1
+     - +293.7
+     - +3.7
+   * - ``shift``
+     - +469.4
+     - +17.1
+     - +724.0
+     - +5.1
+
+A plain incremental route of the assembled design, tried as the alternative, took 20 minutes, left 5
+violations and routed the four ``clk`` trunk nets again, so it was set aside.
+
 Open
 ----
+
+* Each spare tie net has its tie cell's name, so the written netlist cannot be read. The net needs a name of
+  its own.
 
 * The held-net route does not converge in the west port band. The patch cells stand in free sites under
   the band's dense M2 and M3 wiring; placing them away from held wires, as the spares now are, is the next

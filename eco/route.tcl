@@ -20,7 +20,7 @@ proc round_status {} {
 # A round routes the patch's and the spares' nets in a scratch session with every other net held, splices
 # the wires into the patched DEF and builds the design from it, with fill, in a second session, which
 # checks it on regular wires. Either session releases the held nets in what it finds to the next round.
-set limit 5
+set limit 8
 for {set round 1} {$round <= $limit} {incr round} {
     set ::env(ECO_ROUTE_ROUND) $round
     exec openroad -exit -no_splash -no_init -threads $threads [file join $root eco route_scratch.tcl] >@ stdout 2>@ stderr

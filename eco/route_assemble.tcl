@@ -121,8 +121,68 @@ proc on_tile_edge {x1 y1 x2 y2} {
     return 0
 }
 
+# The check covers the routed nets' wires and the new fill, each 1 um wider, in merged boxes: a check of
+# the whole die took 28 GB and was stopped for memory beside another run.
+set boxes {}
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach name [dict keys $routed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $wire_path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            lappend boxes [list [expr {[$shape xMin] - $dbu}] [expr {[$shape yMin] - $dbu}] \
+                [expr {[$shape xMax] + $dbu}] [expr {[$shape yMax] + $dbu}]]
+        }
+    }
+}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+        [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+}
+# merge overlapping boxes until none overlap
+set merged 1
+while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set kept {}
+        foreach other $result {
+            lassign $other u1 v1 u2 v2
+            if {$u1 <= $x2 && $u2 >= $x1 && $v1 <= $y2 && $v2 >= $y1} {
+                set x1 [expr {min($x1, $u1)}]
+                set y1 [expr {min($y1, $v1)}]
+                set x2 [expr {max($x2, $u2)}]
+                set y2 [expr {max($y2, $v2)}]
+                set merged 1
+            } else {
+                lappend kept $other
+            }
+        }
+        set result [concat $kept [list [list $x1 $y1 $x2 $y2]]]
+    }
+    set boxes $result
+}
+puts "eco_route: round $round, checking [llength $boxes] boxes on regular wires"
 set check_report [file join $report_dir eco_route_check.rpt]
-drt::check_drc -output_file $check_report
+set channel [open $check_report w]
+set part [file join $scratch_dir eco_route_check_part.rpt]
+foreach box $boxes {
+    file delete $part
+    drt::check_drc -box $box -output_file $part
+    if {![file exists $part]} {
+        error "eco_route: the check of box $box wrote no report"
+    }
+    set part_channel [open $part]
+    puts -nonewline $channel [read $part_channel]
+    close $part_channel
+}
+close $channel
 set markers {}
 foreach {match type sources x1 y1 x2 y2 layer} [read_markers $check_report] {
     set ours 0
@@ -153,9 +213,11 @@ foreach {match type sources x1 y1 x2 y2 layer} [read_markers $check_report] {
 }
 
 # actions
-# A spacing marker becomes a keepout on its layer for the next round, 0.05 um wider than the marker, so
-# that the routed net moves away and the held net keeps its wires. A short releases the held nets in it.
-# A short with a clock net or a new cell cannot be routed away and stops the stage.
+# A marker with a held net releases that net to the next round, which routes it with the patch, on
+# regular terms. A keepout in its place (the marker's box, 0.05 um wider, on its layer) blocked a patch
+# net's only way to its pin in an earlier trial, and the route then stopped on a short with the keepout.
+# A spacing marker with a clock net, or with no held net, becomes such a keepout, since clock nets are
+# never released. A short with a clock net or a new cell cannot be routed away and stops the stage.
 set release [dict create]
 set keepouts {}
 set blocked {}
@@ -174,7 +236,7 @@ foreach {match type sources x1 y1 x2 y2 layer} $markers {
             lappend held $name
         }
     }
-    if {$type ne "Short"} {
+    if {$type ne "Short" && ([llength $clock] || ![llength $held])} {
         lappend keepouts [list $layer [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}] $place]
         continue
     }

@@ -49,22 +49,54 @@ foreach path $lists {
 puts "eco_route: round $round, [dict size $routed] nets to route"
 
 # held nets
-# Every other net becomes special, its wires turned into special wires of the same shapes, so that the
-# router sees them as fixed and neither rips up nor moves them. An ordinary incremental route would move
-# neighbours and the clock trunk, which run beside the APB block in the west port band. The shapes on
-# the lower layers are kept in 1 um bins, to find the nets beside a violation.
+# Every other net becomes special, so that the router neither rips up nor moves it. Near the routed nets
+# its shapes become obstructions instead of special wires: the router checks corner spacing against an
+# obstruction, but not against a special wire, and the assembled design found corner spacing markers
+# between new wires and held ones on M2 and M3 for that reason (a held net as special wires gave none in
+# the same box, as obstructions the same markers as on regular wires). Away from them, special wires
+# keep the session small. An ordinary incremental route would move neighbours and the clock trunk, which
+# run beside the APB block in the west port band. The shapes on the lower layers are kept in 1 um bins,
+# to find the nets beside a violation.
+set dbu [$block getDbUnitsPerMicron]
+set near [dict create]
+set margin 5
+foreach net [dict keys $routed] {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} continue
+    set x1 [expr {[tcl::mathfunc::min {*}$xs] / $dbu - $margin}]
+    set x2 [expr {[tcl::mathfunc::max {*}$xs] / $dbu + $margin}]
+    set y1 [expr {[tcl::mathfunc::min {*}$ys] / $dbu - $margin}]
+    set y2 [expr {[tcl::mathfunc::max {*}$ys] / $dbu + $margin}]
+    for {set x $x1} {$x <= $x2} {incr x} {
+        for {set y $y1} {$y <= $y2} {incr y} {
+            dict set near $x,$y 1
+        }
+    }
+}
 set path_iterator [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set nearby [dict create]
 set held 0
 set held_shapes 0
-proc bin_shape {net layer box} {
+set obstructed 0
+proc bin_shape {net layer x1 y1 x2 y2} {
     global nearby
     if {$layer ni {M1 V1 M2 V2 M3 V3 M4}} return
-    set entry [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    for {set x [expr {[$box xMin] / 1000}]} {$x <= [$box xMax] / 1000} {incr x} {
-        for {set y [expr {[$box yMin] / 1000}]} {$y <= [$box yMax] / 1000} {incr y} {
+    set entry [list $net $x1 $y1 $x2 $y2]
+    for {set x [expr {$x1 / 1000}]} {$x <= $x2 / 1000} {incr x} {
+        for {set y [expr {$y1 / 1000}]} {$y <= $y2 / 1000} {incr y} {
             dict lappend nearby $layer,$x,$y $entry
         }
     }
@@ -73,7 +105,9 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $routed $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set special_wire [odb::dbSWire_create $net ROUTED]
+        # shapes: a via as its placed via and its boxes, a segment as its rectangle
+        set shapes {}
+        set close 0
         $path_iterator begin $wire
         while {[$path_iterator getNextPath $wire_path]} {
             while {[$path_iterator getNextShape $path_shape]} {
@@ -84,23 +118,59 @@ foreach net [$block getNets] {
                     if {$via eq "NULL"} {
                         set via [$shape getVia]
                     }
-                    set layer [[[$via getBottomLayer] getUpperLayer] getName]
-                    set box [odb::dbSBox_create $special_wire $via [$point getX] [$point getY] NONE]
+                    set x [$point getX]
+                    set y [$point getY]
+                    set boxes {}
+                    foreach box [$via getBoxes] {
+                        lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+                    }
+                    lappend shapes [list via $via $x $y $boxes]
                 } else {
-                    set layer [[$shape getTechLayer] getName]
-                    set box [odb::dbSBox_create $special_wire [$shape getTechLayer] \
-                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE]
+                    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                    lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 }
-                bin_shape $net $layer $box
-                incr held_shapes
+                if {[dict exists $near [expr {$x / $dbu}],[expr {$y / $dbu}]]} {
+                    set close 1
+                }
             }
+        }
+        if {$close} {
+            incr obstructed
+        } else {
+            set special_wire [odb::dbSWire_create $net ROUTED]
+        }
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind via x y boxes
+                if {!$close} {
+                    odb::dbSBox_create $special_wire $via $x $y NONE
+                }
+                foreach box $boxes {
+                    lassign $box layer x1 y1 x2 y2
+                    if {$close} {
+                        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+                    }
+                    bin_shape $net [$layer getName] $x1 $y1 $x2 $y2
+                }
+            } else {
+                lassign $shape kind layer x1 y1 x2 y2
+                if {$close} {
+                    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+                } else {
+                    odb::dbSBox_create $special_wire $layer $x1 $y1 $x2 $y2 NONE
+                }
+                bin_shape $net [$layer getName] $x1 $y1 $x2 $y2
+            }
+            incr held_shapes
         }
         odb::dbWire_destroy $wire
     }
     $net setSpecial
     incr held
 }
-puts "eco_route: $held nets held as special, $held_shapes shapes"
+puts "eco_route: $held nets held as special, $held_shapes shapes, $obstructed of the nets within $margin um of a routed net's cells as obstructions"
 
 # keepouts from earlier rounds, in this session only
 set keepout_file [file join $build_dir eco_route_keepouts.txt]
@@ -136,9 +206,10 @@ if {[llength $unrouted]} {
 }
 
 # violations left
-# A held net in a violation is released to the next round, which routes it again with the patch. Where a
-# violation lies between routed nets only, the held nets with shapes within 0.2 um of it on its layer
-# and the via layers beside it are released instead. Clock nets are never released.
+# A held net in a violation is released to the next round, which routes it again with the patch. Where the
+# violation is against obstructions, the held nets whose shapes on its layer overlap it (a short) or lie
+# within 0.03 um of it are released; where it lies between routed nets only, those with shapes within
+# 0.2 um of it on its layer and the via layers beside it. Clock nets are never released.
 set channel [open $drc_report]
 set text [read $channel]
 close $channel
@@ -162,16 +233,23 @@ foreach {match type sources x1 y1 x2 y2 layer} $markers {
     }
     if {![llength $candidates]} {
         set layers [list $layer]
-        set tech_layer [[ord::get_db_tech] findLayer $layer]
-        foreach neighbour [list [$tech_layer getLowerLayer] [$tech_layer getUpperLayer]] {
-            if {$neighbour ne "NULL"} {
-                lappend layers [$neighbour getName]
+        if {[string match *obstruction* $sources]} {
+            # against held shapes made obstructions: the held nets with a shape on the layer that overlaps
+            # the marker (a short) or lies within the layer's spacing of it
+            set reach [expr {$type eq "Short" ? 0.001 : 0.03}]
+        } else {
+            set reach 0.2
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            foreach neighbour [list [$tech_layer getLowerLayer] [$tech_layer getUpperLayer]] {
+                if {$neighbour ne "NULL"} {
+                    lappend layers [$neighbour getName]
+                }
             }
         }
-        set low_x [expr {round(($x1 - 0.2) * 1000)}]
-        set low_y [expr {round(($y1 - 0.2) * 1000)}]
-        set high_x [expr {round(($x2 + 0.2) * 1000)}]
-        set high_y [expr {round(($y2 + 0.2) * 1000)}]
+        set low_x [expr {round(($x1 - $reach) * 1000)}]
+        set low_y [expr {round(($y1 - $reach) * 1000)}]
+        set high_x [expr {round(($x2 + $reach) * 1000)}]
+        set high_y [expr {round(($y2 + $reach) * 1000)}]
         for {set x [expr {$low_x / 1000}]} {$x <= $high_x / 1000} {incr x} {
             for {set y [expr {$low_y / 1000}]} {$y <= $high_y / 1000} {incr y} {
                 foreach name $layers {

@@ -471,11 +471,14 @@ proc place_spares {report_file {limit 25.0}} {
     }
 
     # cells and tie nets
+    # A tie net is named apart from its tie cell (spare_NN_low beside spare_NN_tie_lo): with one name for
+    # both, the written Verilog netlist declares a wire and a cell of the same name, which equiv and
+    # structure reject.
     set spare_insts {}
     set nets {}
     foreach entry $plan {
         lassign $entry cluster spots
-        set net [odb::dbNet_create $block spare_${cluster}_tie_lo]
+        set net [odb::dbNet_create $block spare_${cluster}_low]
         lappend nets $net
         dict for {kind spot} $spots {
             lassign $spot x y orient

@@ -94,7 +94,65 @@ reason = "the group fields are held while the load request is up, and clk takes 
 [frozen]
 start = "build/flow/final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = []
+except = [
+    # start cells removed by the patch: each was in the next-state logic of a register whose cone the patch
+    # replaced, and drives nothing after it (as the patch stage's report of removed cells lists them; the
+    # register that each one fed is named beside it)
+    "registers._11_",  # registers.compute_reset_sync_reg
+    "registers._1_",  # registers.compute_reset_synchronizer.first_stage_reg
+    "registers._36_",  # registers.load_acknowledge_sync_reg
+    "registers._2_",  # registers.load_acknowledge_synchronizer.first_stage_reg
+    "registers._298_",  # registers.load_count\[0\]_reg
+    "registers._301_",  # registers.load_count\[1\]_reg
+    "registers._304_",  # registers.load_count\[2\]_reg
+    "registers._308_",  # registers.load_count\[3\]_reg
+    "registers._28_",  # registers.load_count\[4\]_reg
+    "registers._312_",  # registers.load_first\[0\]_reg
+    "registers._316_",  # registers.load_first\[1\]_reg
+    "registers._320_",  # registers.load_first\[2\]_reg
+    "registers._324_",  # registers.load_first\[3\]_reg
+    "registers._24_",  # registers.load_first\[4\]_reg
+    "registers._22_",  # registers.load_request_reg
+    "wire36447",  # registers.compute_reset_synchronizer.first_stage_reg
+    "channels._36369_",  # registers.load_acknowledge_synchronizer.first_stage_reg
+    "registers._331_",  # registers.load_count\[0\]_reg
+    "registers._300_",  # registers.load_count\[0\]_reg
+    "registers._299_",  # registers.load_count\[0\]_reg
+    "registers._303_",  # registers.load_count\[1\]_reg
+    "registers._302_",  # registers.load_count\[1\]_reg
+    "registers._307_",  # registers.load_count\[2\]_reg
+    "registers._305_",  # registers.load_count\[2\]_reg
+    "registers._311_",  # registers.load_count\[3\]_reg
+    "registers._309_",  # registers.load_count\[3\]_reg
+    "registers._31_",  # registers.load_count\[4\]_reg
+    "registers._29_",  # registers.load_count\[4\]_reg
+    "registers._315_",  # registers.load_first\[0\]_reg
+    "registers._313_",  # registers.load_first\[0\]_reg
+    "registers._319_",  # registers.load_first\[1\]_reg
+    "registers._317_",  # registers.load_first\[1\]_reg
+    "registers._323_",  # registers.load_first\[2\]_reg
+    "registers._321_",  # registers.load_first\[2\]_reg
+    "registers._349_",  # registers.load_first\[3\]_reg
+    "registers._325_",  # registers.load_first\[3\]_reg
+    "registers._27_",  # registers.load_first\[4\]_reg
+    "registers._25_",  # registers.load_first\[4\]_reg
+    "registers._23_",  # registers.load_request_reg
+    "wire36448",  # registers.compute_reset_synchronizer.first_stage_reg
+    "registers._348_",  # registers.load_count\[0\]_reg
+    "registers._351_",  # registers.load_count\[0\]_reg
+    "registers._306_",  # registers.load_count\[2\]_reg
+    "registers._310_",  # registers.load_count\[3\]_reg
+    "registers._30_",  # registers.load_count\[4\]_reg
+    "registers._314_",  # registers.load_first\[0\]_reg
+    "registers._318_",  # registers.load_first\[1\]_reg
+    "registers._322_",  # registers.load_first\[2\]_reg
+    "registers._329_",  # registers.load_first\[3\]_reg
+    "registers._26_",  # registers.load_first\[4\]_reg
+    "_43716_",  # registers.compute_reset_synchronizer.first_stage_reg
+    # spare scan flip-flops of the spare-cell set, clock tied low: not on either clock tree, but new
+    # sinks of no tree; listed because the tree check counts every added flip-flop
+    "spare_*_sdfh",
+]
 reason = "release 1.2 changes the APB block's crossings by a functional ECO on release 1.1's routed database"
 
 # committed hand-off views, against those that make eco_handoff has just built

@@ -2,6 +2,24 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 read_db [file join $build_dir eco_route.odb]
 check_placement -verbose
 
+# layer and via resistance and capacitance
+# The route builds the design from DEF and LEF, whose technology carries none; release 1.1's database has
+# the platform's values, which the hand-off's power grid analysis reads (PSM-0021 without them). They are
+# copied from the start database, layer by layer.
+set start_database [odb::dbDatabase_create]
+odb::read_db $start_database [file join $root build flow final.odb]
+set tech [ord::get_db_tech]
+foreach start_layer [[$start_database getTech] getLayers] {
+    set layer [$tech findLayer [$start_layer getName]]
+    if {$layer eq "NULL"} {
+        error "eco_final: layer [$start_layer getName] of the start database is not in the ECO's technology"
+    }
+    $layer setResistance [$start_layer getResistance]
+    $layer setCapacitance [$start_layer getCapacitance]
+    $layer setEdgeCapacitance [$start_layer getEdgeCapacitance]
+}
+odb::dbDatabase_destroy $start_database
+
 # outputs
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_checkpoint final.odb

@@ -531,6 +531,30 @@ def self_test(netlist_path, chains_path, work, seed, timeout):
     missing_report = [line for line in report if not line.startswith("16 ")]
     expect_error("missing", work / "chains_missing.txt", "\n".join(missing_report) + "\n", "chain 16 is missing")
 
+    # spare: an ECO's spare scan flip-flop with its clock taken from the tie cell onto the clock of the first
+    # chained flip-flop, which must count as a flip-flop on no chain; a netlist without spares has no such
+    # fault, and the report says that it was not run
+    netlist = Netlist(netlist_path)
+    chained = {name for chain in chains for name, _, _ in chain["cells"]}
+    spares = sorted(tied_clock_flops(netlist, [name for name in netlist.scan_flops() if name not in chained]))
+    if spares:
+        clocked = chains[0]["cells"][0][0]
+        _, clock_net = reconnect(netlist.text, clocked, "CLK", "x")
+        spare_text, _ = reconnect(netlist.text, spares[0], "CLK", clock_net)
+        spare_path = work / "netlist_spare_clocked.v"
+        spare_path.write_text(spare_text)
+        print(f"fault spare: CLK of {spares[0]} moved from its tie net to {clock_net}")
+        try:
+            run(spare_path, chains_path, work / "spare", seed, timeout)
+            print("fault spare: not detected")
+            good = False
+        except CheckError as error:
+            caught = "on no chain" in str(error)
+            print(f"fault spare: {'detected' if caught else 'failed for another reason'}: {error}")
+            good = good and caught
+    else:
+        print("fault spare: not run, the netlist has no spare scan flip-flop with a tied clock")
+
     # order: two neighbours of chain 2 exchanged in the report, which leaves its length and inversion alone
     order_report = list(report)
     rows = {}

@@ -171,3 +171,15 @@ built = "build/eco/flow/handoff/precoder_node_FF.lib"
 [[rebuilt]]
 committed = "handoff/eco/precoder_node_pins.txt"
 built = "build/eco/flow/handoff/precoder_node_pins.txt"
+
+# the ECO's own targets on the frozen figures
+# No start cell moves: every one is LOCKED around the patch's legalization and the spares' placement.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# At most the patch's 129 nets and the spares' 34 tie nets get new wires. The held nets that the route
+# releases are named with their reasons in the stage's report of changed wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 163

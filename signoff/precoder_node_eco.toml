@@ -178,8 +178,10 @@ built = "build/eco/flow/handoff/precoder_node_pins.txt"
 figure = "cells_moved"
 max = 0
 
-# At most the patch's 129 nets and the spares' 34 tie nets get new wires. The held nets that the route
-# releases are named with their reasons in the stage's report of changed wires.
+# At most the patch's nets and the spares' get new wires. Sign-off counts a net whose wiring differs from
+# the start's, a new net and a net removed: the patch's 129 routed nets and the 51 that it removes with
+# their drivers, and the 34 spares' tie nets, 214 in all. A held net that the route releases is counted on
+# top, and is named with its reason in the stage's report of changed wires.
 [[goal]]
 figure = "nets_rerouted"
-max = 163
+max = 214

@@ -296,9 +296,12 @@ placement parasitics before any correction and the routed figures of run 11.
      - An ordinary incremental route in the west port band moves the trunk root and the west tap's wires,
        and with them every register's insertion.
      - high
-     - Every other net is held as special wiring in a scratch session, and only the patch's and the
-       spares' nets are routed and spliced in.
-     - ``nets_rerouted`` and the insertion figures beside release 1.1's
+     - Every other net is held in a scratch session (as obstructions within 5 um of the patch's cells, as
+       special wiring elsewhere), and only the patch's and the spares' nets are routed and spliced in. A
+       marker on the assembled design releases its held net, which is named with its reason.
+     - ``nets_rerouted`` and the insertion figures beside release 1.1's: in run 33 every clock net and the
+       trunk kept their wires and the ``clk`` arrival moved by 0.2 ps, but six held nets were released and
+       ``nets_rerouted`` (219) misses its goal of 214
    * - E4
      - A new ``clk``-side flip-flop, or a dead one whose clock is tied, changes the tree's sinks.
      - medium

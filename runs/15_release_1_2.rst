@@ -140,15 +140,138 @@ net and the trunk kept release 1.1's wires. Timing on it, from the ECO's own tim
 A plain incremental route of the assembled design, tried as the alternative, took 20 minutes, left 5
 violations and routed the four ``clk`` trunk nets again, so it was set aside.
 
+Run 33: the held-net route converges, and the ECO's sign-off
+------------------------------------------------------------
+
+Commits 5c5dd98 (route), 7d1be4a (final stage), c95109f and 95f0a8b (configuration and hand-off views), on
+run 29's ``final.odb``, 8 threads, ``make eco_final`` and ``make eco_handoff_views`` in the working build.
+
+Cause of the markers. A check of the assembled design in the box x 0 to 12 um, y 30 to 48 um gave 18
+corner spacing markers with every wire regular, and none with the held nets made special wiring again. With
+the held nets' shapes in that box turned into obstructions, the same check gave the same places (47 corner
+spacing markers, the extra ones on the corners of via enclosures that an obstruction keeps apart from its
+wire). The router therefore checks corner spacing against an obstruction and not against a special wire.
+The scratch session now turns every held net with a shape within 5 um of a routed net's cells into
+obstructions (21,320 nets in the first round) and keeps the others as special wiring.
+
+Keepouts. In a first trial of that session (not kept), the four markers left on the assembled design
+became keepouts, and one of them blocked a patch net's only way to its pin: the next two rounds stopped on a
+short between ``_31376_`` and the keepout. A marker with a held net now releases that net, which is routed
+again with the patch; keepouts remain only for markers with a clock net or with no held net (none arose).
+
+The check of the whole die took 28 GB and was stopped for memory beside the flow of another build; the
+assembled design is now checked in boxes 1 um around the routed wires and the new fill (33 boxes, 2 minutes
+a round).
+
+The stage was clean after round 5, in 2,397 s, with 575 fill cells added. Held nets released, each routed
+again (``reports/eco_wires.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Round and reason
+   * - ``_31426_``
+     - 1: short on M2 at (6.187, 38.718) um with the patch net ``eco_31573``, whose pin it covers
+   * - ``_31594_``
+     - 2: corner spacing on M4 at (5.581, 35.880) with ``eco_31452``, on regular wires
+   * - ``net35320``
+     - 2: corner spacing on M4 at (7.301, 39.912) with ``eco_31582``
+   * - ``net447``
+     - 3: metal spacing on M4 at (7.283, 37.152) with ``_31153_``
+   * - ``_31469_``
+     - 3: corner spacing on M2 at (5.765, 45.522) with ``_31376_``
+   * - ``_31374_``
+     - 4: corner spacing on M4 at (2.339, 39.960) with ``_31367_``
+
+Five of the six are M4 markers or M2 corner spacing that the router did not see against obstructions. M4's
+corner rule applies corner to corner only (``CORNERONLY``), and an obstruction has no corners of its own in
+the router's check; that is the likely cause for M4, not shown.
+
+Wires against release 1.1 (the stage's own count, ``eco/wire_changes.py``): 101 new nets routed (67 of the
+patch and the 34 spare tie nets), 68 nets routed again (62 patch nets and the 6 released ones), 51 nets
+removed with their drivers; every other net, the clock nets and the ``clk`` trunk among them, keeps its
+wires. Sign-off counts ``nets_rerouted`` 219 on the same database; the difference of one from the 220
+above has not been traced.
+
+The DEF route lost the technology's layer resistances, and the hand-off's current map then stopped
+(PSM-0021). The final stage now copies them from release 1.1's database, and the hand-off views build. The
+LEF equals release 1.1's but for the order of the two supply pins; the pin order file is equal.
+
+Sign-off of the ECO configuration on this build (``signoff run signoff/precoder_node_eco.toml -j 8``,
+1,000 s):
+
+    SIGNOFF FAIL precoder_node_eco (not signed off): 29 passed; failed: goals, record; not applicable: antenna, levels, faults
+
+``goals`` failed on ``nets_rerouted`` 219 against at most 214 (the patch's 129 routed and 51 removed nets
+and the 34 spare tie nets); the 5 over come from the six released held nets, with sign-off counting one
+net fewer than the stage. ``record`` failed because
+``runs/signoff.csv`` has no row for ``precoder_node_eco`` yet; it is recorded only from a build that passes.
+Everything else passed: ``frozen`` 7 of 7 (no start cell moved, the 51 removed gates and the 34 spare
+flip-flops as listed), ``equiv`` 6 of 6 and ``rtl`` 6 of 6 against the patched RTL, ``routing`` 6 of 6,
+``drc`` 3 of 3, ``lvs`` 7 of 7, ``crossings`` 9 of 9, ``rebuilt`` 4 of 4. Figures beside release 1.1 (run 29's
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 29)
+     - ECO (run 33)
+   * - Setup WNS ``func`` SS, TT, FF (ps)
+     - +26.5, +195.7, +283.9
+     - +26.6, +196.1, +283.9
+   * - Hold WNS ``func`` SS, TT, FF (ps)
+     - +17.9, +11.3, +3.3
+     - +17.7, +11.3, +3.8
+   * - Setup WNS ``shift`` SS, FF (ps)
+     - +464.1, +718.1
+     - +464.0, +718.0
+   * - Hold WNS ``shift`` SS, FF (ps)
+     - +17.9, +3.3
+     - +17.7, +3.8
+   * - Skew within ``clk`` (ps)
+     - 34.1
+     - 33.1
+   * - Port registers from the mean, SS, TT, FF (ps)
+     - 14.8, 16.7, 18.3
+     - 15.0, 16.4, 18.0
+   * - ``clk`` arrival at SS, FF; ``pclk`` at SS (ps)
+     - 381.6, 238.6; 57.1
+     - 381.8, 238.6; 57.2
+   * - Worst clock pin slew, TT (ps)
+     - 49.7
+     - 49.7
+   * - Power at TT on the workload (mW)
+     - 95.671 (leakage 1.1511)
+     - 95.673 (leakage 1.1516)
+   * - Cell area (um2), placed cells
+     - 8,996.2; 55,125
+     - 9,037.5; 55,515
+   * - IR drop (%)
+     - 2.50
+     - 2.50
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``
+     - 
+     - 407, 51, 0
+
+No ``clk`` setup or hold WNS, skew, clock pin slew or port register figure moves by more than 2 ps. The
+power rises by 2.5 uW, 0.5 uW of it leakage; the spares' share is their leakage alone, 36.1 nW at TT by
+the Liberty views' sums (their inputs are tied, so they do not switch). ``cells_added`` is sign-off's count
+(407); the stage added 67 patch cells and 374 spare cells (441), and the difference of 34, one a spare
+cluster, has not been traced.
+
+The scan shift check's self-test gained a fault for the spares: a spare flip-flop whose clock is moved from
+its tie net to a clock net must count as a flip-flop on no chain. On the ECO's netlist it was detected
+(``fault spare: detected: 1 scan flip-flops are on no chain, first spare_00_sdfh``), and the other six
+faults were detected as before.
+
 Open
 ----
 
-* Each spare tie net has its tie cell's name, so the written netlist cannot be read. The net needs a name of
-  its own.
-
-* The held-net route does not converge in the west port band. The patch cells stand in free sites under
-  the band's dense M2 and M3 wiring; placing them away from held wires, as the spares now are, is the next
-  trial.
-* No ECO sign-off has run (``equiv``, ``frozen``, timing, layout, record). The ``[frozen]`` table has no
-  exceptions yet, and the ECO's hand-off views are not built or committed.
-* Release 1.2's ``make signoff`` from a fresh clone has not run.
+* ``nets_rerouted`` is 219 against the goal of 214: six held nets are released by the route. Five are M4
+  and M2 markers that the router does not see against obstructions, one a patch pin under a held M2 wire.
+  Placing that patch cell off held M2 wires, and keeping a routed net's M4 ends away from held M4 ends, are
+  the next trials; the goal is not relaxed.
+* The ECO has no row in ``runs/signoff.csv``, so ``record`` fails; it is written from a build that passes.
+* Release 1.2's ``make signoff`` from a fresh clone: see run 34.

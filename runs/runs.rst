@@ -338,3 +338,13 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 8 to 240 (route rounds)
      - 
      - ``15_release_1_2.rst``
+   * - 33
+     - 5c5dd98 to 95f0a8b, on run 29's final database
+     - release 1.2's ECO to GDS and hand-off views: route clean after 5 rounds with 6 held nets released; ECO sign-off FAIL on ``nets_rerouted`` 219 (goal 214) and ``record``, 29 passed
+     - +26.6
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 9,037.5
+     - ``15_release_1_2.rst``

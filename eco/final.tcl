@@ -18,6 +18,18 @@ foreach start_layer [[$start_database getTech] getLayers] {
     $layer setCapacitance [$start_layer getCapacitance]
     $layer setEdgeCapacitance [$start_layer getEdgeCapacitance]
 }
+
+# block properties
+# The floorplan's cell and macro areas, which the project's check of the routed outline reads, are kept on
+# the block and are lost in DEF as well.
+set start_block [[$start_database getChip] getBlock]
+foreach name {floorplan_cell_area floorplan_macro_area} {
+    set property [odb::dbDoubleProperty_find $start_block $name]
+    if {$property eq "NULL"} {
+        error "eco_final: the start database carries no $name"
+    }
+    odb::dbDoubleProperty_create [ord::get_db_block] $name [$property getValue]
+}
 odb::dbDatabase_destroy $start_database
 
 # outputs

@@ -14,14 +14,31 @@ set latencies [::clock_arrival::latencies]
 set sinks 0
 set unclocked {}
 set unmeasured {}
+set spares {}
 foreach pin [all_registers -clock_pins] {
     if {[string match ICG* [get_name [[$pin instance] cell]]]} continue
+    # An ECO's spare flip-flop takes its clock from a tie-low cell and is no sink of either tree.
+    set tied 0
+    foreach net [get_nets -quiet -of_objects $pin] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match TIELO* [get_name [[$driver instance] cell]]]} {
+                set tied 1
+            }
+        }
+    }
+    if {$tied} {
+        lappend spares [get_full_name $pin]
+        continue
+    }
     incr sinks
     if {![llength [get_property $pin clocks]]} {
         lappend unclocked [get_full_name $pin]
     } elseif {![dict exists $latencies clk $pin] && ![dict exists $latencies pclk $pin]} {
         lappend unmeasured [get_full_name $pin]
     }
+}
+if {[llength $spares]} {
+    put "[llength $spares] spare flip-flops with their clock pin tied low are left out of the sinks"
 }
 if {[llength $unclocked]} {
     miss "[llength $unclocked] of $sinks sinks receive no clock: [join [lrange [lsort $unclocked] 0 9] {, }]"

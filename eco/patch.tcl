@@ -251,7 +251,8 @@ for {set round 0} {$round < 30} {incr round} {
 # Every cell but filler and decap is an obstacle, and so is the placement blockage. A new cell takes the
 # free run of sites nearest its target in its own or a nearby row, and the fill under it is removed.
 # The held wires of the route stage cross the fill on M2, and a new cell under them may find no access
-# to its pins, so each M2 wire across a spot costs 0.5 um of distance and each V1 via 1 um.
+# to its pins, so each M2 wire across a spot costs 0.5 um of distance, each V1 via 1 um, and an M2 wire
+# over one of the cell's pins 4 um more.
 set row_height [expr {round($row_height * $dbu)}]
 set site [expr {round($site_width * $dbu)}]
 set rows [dict create]
@@ -304,13 +305,33 @@ foreach net [$block getNets] {
             }
             set row [expr {([$shape yMin] + [$shape yMax]) / 2 / $row_height}]
             for {set bin [expr {[$shape xMin] / 1000}]} {$bin <= [$shape xMax] / 1000} {incr bin} {
-                dict lappend wires $row,$bin [list [$shape xMin] [$shape xMax] $weight]
+                dict lappend wires $row,$bin [list [$shape xMin] [$shape xMax] $weight [$shape yMin] [$shape yMax]]
             }
         }
     }
 }
 
-proc wire_cost {x y width} {
+# A held M2 wire over one of the cell's pins costs 4 um more: in run 33 a patch cell's input pin lay under
+# a held M2 wire that left it no access, and the route released that net.
+proc pin_boxes {master orient} {
+    set boxes {}
+    set height [$master getHeight]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M1"} continue
+                if {$orient eq "MX"} {
+                    lappend boxes [list [$box xMin] [expr {$height - [$box yMax]}] [$box xMax] [expr {$height - [$box yMin]}]]
+                } else {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+proc wire_cost {x y width pins} {
     global wires row_height
     set row [expr {($y + $row_height / 2) / $row_height}]
     set cost 0
@@ -318,10 +339,18 @@ proc wire_cost {x y width} {
     for {set bin [expr {$x / 1000}]} {$bin <= ($x + $width) / 1000} {incr bin} {
         if {![dict exists $wires $row,$bin]} continue
         foreach entry [dict get $wires $row,$bin] {
-            lassign $entry low high weight
+            lassign $entry low high weight bottom top
             if {$high <= $x || $low >= $x + $width || [dict exists $seen $entry]} continue
             dict set seen $entry 1
             incr cost $weight
+            if {$weight != 500} continue
+            foreach pin $pins {
+                lassign $pin x1 y1 x2 y2
+                if {$high > $x + $x1 && $low < $x + $x2 && $top > $y + $y1 && $bottom < $y + $y2} {
+                    incr cost 4000
+                    break
+                }
+            }
         }
     }
     return $cost
@@ -365,7 +394,7 @@ foreach inst $added {
                 if {$x < $low || $x > $high - $width} continue
                 set cost [expr {abs($x + $width / 2 - $target_x) + $distance_y}]
                 if {[llength $best] && $cost >= [lindex $best 0]} continue
-                set cost [expr {$cost + [wire_cost $x $y $width]}]
+                set cost [expr {$cost + [wire_cost $x $y $width [pin_boxes [$inst getMaster] $orient]]}]
                 if {![llength $best] || $cost < [lindex $best 0]} {
                     set best [list $cost $x $y $orient]
                 }

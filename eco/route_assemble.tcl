@@ -213,14 +213,30 @@ foreach {match type sources x1 y1 x2 y2 layer} [read_markers $check_report] {
 }
 
 # actions
-# A marker with a held net releases that net to the next round, which routes it with the patch, on
-# regular terms. A keepout in its place (the marker's box, 0.05 um wider, on its layer) blocked a patch
-# net's only way to its pin in an earlier trial, and the route then stopped on a short with the keepout.
-# A spacing marker with a clock net, or with no held net, becomes such a keepout, since clock nets are
-# never released. A short with a clock net or a new cell cannot be routed away and stops the stage.
+# A spacing marker first becomes a keepout on its layer for the next round (the marker's box, 0.05 um
+# wider), so that the routed net moves away and the held net keeps its wires. Where the routed net cannot
+# avoid the keepout (its only way to a pin, in one trial), the scratch session drops the keepout and
+# releases the held net instead; a held net that a keepout already spares and that meets a marker again is
+# released too. A short releases the held nets in it. Clock nets are never released, so a marker with one
+# stays a keepout, and a short with a clock net or a new cell cannot be routed away and stops the stage.
 set release [dict create]
 set keepouts {}
 set blocked {}
+# held nets that a keepout of an earlier round already spares (a held net in several markers of this
+# round gets a keepout for each)
+set tried [dict create]
+set keepout_file [file join $build_dir eco_route_keepouts.txt]
+if {[file exists $keepout_file]} {
+    set channel [open $keepout_file]
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] >= 7} {
+            foreach name [lindex $line 6] {
+                dict set tried $name 1
+            }
+        }
+    }
+    close $channel
+}
 foreach {match type sources x1 y1 x2 y2 layer} $markers {
     set nets [lmap {item name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
     set insts [lmap {item name} [regexp -all -inline {inst:(\S+)} $sources] {set name}]
@@ -237,7 +253,17 @@ foreach {match type sources x1 y1 x2 y2 layer} $markers {
         }
     }
     if {$type ne "Short" && ([llength $clock] || ![llength $held])} {
-        lappend keepouts [list $layer [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}] $place]
+        lappend keepouts [list $layer [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}] $place {}]
+        continue
+    }
+    set fresh 1
+    foreach name $held {
+        if {[dict exists $tried $name]} {
+            set fresh 0
+        }
+    }
+    if {$type ne "Short" && $fresh} {
+        lappend keepouts [list $layer [expr {$x1 - 0.05}] [expr {$y1 - 0.05}] [expr {$x2 + 0.05}] [expr {$y2 + 0.05}] $place $held]
         continue
     }
     foreach name $held {

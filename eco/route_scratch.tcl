@@ -173,11 +173,14 @@ foreach net [$block getNets] {
 puts "eco_route: $held nets held as special, $held_shapes shapes, $obstructed of the nets within $margin um of a routed net's cells as obstructions"
 
 # keepouts from earlier rounds, in this session only
+# Each line: layer, box in um, the marker, and the held nets that the keepout spares.
 set keepout_file [file join $build_dir eco_route_keepouts.txt]
+set keepouts {}
 if {[file exists $keepout_file]} {
     set channel [open $keepout_file]
     foreach line [split [read $channel] \n] {
         if {[llength $line] < 5} continue
+        lappend keepouts $line
         lassign $line layer x1 y1 x2 y2
         set dbu [$block getDbUnitsPerMicron]
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
@@ -219,8 +222,30 @@ if {$violations != [regexp -all {violation type:} $text]} {
     error "eco_route: unread lines in $drc_report"
 }
 set release [dict create]
+set dropped {}
 foreach {match type sources x1 y1 x2 y2 layer} $markers {
     set place [format "%s on %s at (%.3f, %.3f)" $type $layer $x1 $y1]
+    # A violation against a keepout: the routed net cannot keep away from it, so the keepout is dropped
+    # and the held nets that it spared are released instead.
+    set against_keepout 0
+    if {[string match *obstruction* $sources]} {
+        foreach keepout $keepouts {
+            lassign $keepout k_layer k1 l1 k2 l2 k_place k_held
+            if {$k_layer eq $layer && $x1 <= $k2 + 0.03 && $x2 >= $k1 - 0.03 && $y1 <= $l2 + 0.03 && $y2 >= $l1 - 0.03 &&
+                [llength $k_held]} {
+                set against_keepout 1
+                if {$keepout ni $dropped} {
+                    lappend dropped $keepout
+                }
+                foreach name $k_held {
+                    if {![dict exists $release $name]} {
+                        dict set release $name "round $round: $place against the keepout for $k_place, which the routed net cannot avoid"
+                    }
+                }
+            }
+        }
+    }
+    if {$against_keepout} continue
     set candidates {}
     set others {}
     foreach {item name} [regexp -all -inline {net:(\S+)} $sources] {
@@ -276,6 +301,15 @@ if {$violations == 0} {
     write_def [file join $scratch_dir eco_routed.def]
     puts $status "clean"
 } elseif {[dict size $release]} {
+    if {[llength $dropped]} {
+        set channel [open $keepout_file w]
+        foreach keepout $keepouts {
+            if {$keepout ni $dropped} {
+                puts $channel [list {*}$keepout]
+            }
+        }
+        close $channel
+    }
     set channel [open $released_file a]
     dict for {name reason} $release {
         puts $channel "$name  $reason"

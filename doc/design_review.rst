@@ -298,10 +298,12 @@ placement parasitics before any correction and the routed figures of run 11.
      - high
      - Every other net is held in a scratch session (as obstructions within 5 um of the patch's cells, as
        special wiring elsewhere), and only the patch's and the spares' nets are routed and spliced in. A
-       marker on the assembled design releases its held net, which is named with its reason.
-     - ``nets_rerouted`` and the insertion figures beside release 1.1's: in run 33 every clock net and the
-       trunk kept their wires and the ``clk`` arrival moved by 0.2 ps, but six held nets were released and
-       ``nets_rerouted`` (219) misses its goal of 214
+       marker on the assembled design becomes a keepout for the routed net, and only where that fails is
+       its held net released, named with its reason.
+     - ``nets_rerouted`` and the insertion figures beside release 1.1's: every clock net and the trunk keep
+       their wires; run 33 released six held nets (``nets_rerouted`` 219 against 214), run 35, with keepouts
+       tried first and patch cells off held wires over their pins, gives 214 and a mean ``clk`` arrival
+       1.4 ps later at SS
    * - E4
      - A new ``clk``-side flip-flop, or a dead one whose clock is tied, changes the tree's sinks.
      - medium

@@ -368,7 +368,13 @@ Any other line, a pass, a time-out or a compile error fails that mode. The recor
 ``load_busy`` after a ``pclk`` reset (review row X3), which shows at every ratio. The count-zero load of
 review row X1 comes later in the same step and is not reached, because the bench stops at its first miss.
 ``bash eco/run_crossings.sh netlist FILE`` runs the bench on a flat netlist with the kit's cell models
-(about 18 minutes on four cores), and ``make eco_checks`` runs it on the ECO's final netlist.
+(about 18 minutes on four cores), and ``make eco_checks`` runs it on the ECO's final netlist: on run 33's
+netlist it passed 10 of 10 (1,163 s). The project's other checks on that layout: scan shift (spare
+flip-flops with a tied clock left out, and a spare moved onto a clock seen failing), four-state and stall
+slack passed; the routed outline check and the layout figures failed there, the first on the floorplan
+area properties that the DEF route lost (commit 94e9af5 keeps them) and the second on the 34 spare
+flip-flops counted as unclocked sinks (commit 7bc8cb7 leaves them out, and fails with one spare's clock
+pin taken off its tie net); both passed when run again by hand on the same layout after those commits.
 
 ``bash eco/run_mutants.sh`` applies each of the 16 mutants of ``eco/mutants.txt`` to a copy of the patched
 RTL and runs the bench on it. 15 are caught. ``counter_take_level`` (the copy taken in every cycle of the

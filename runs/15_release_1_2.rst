@@ -266,12 +266,112 @@ its tie net to a clock net must count as a flip-flop on no chain. On the ECO's n
 (``fault spare: detected: 1 scan flip-flops are on no chain, first spare_00_sdfh``), and the other six
 faults were detected as before.
 
+Run 34: ``make signoff`` from a fresh clone, run 33's scripts
+-------------------------------------------------------------
+
+A clone of 278c86d in ``/work`` with an empty build folder and an empty ``HOME``, 8 threads, ran ``make
+handoff`` (release 1.1's flow and views, about 2 h 37 min). It then took commit c95109f before its ECO
+stages began, 94e9af5 (the final stage keeps the floorplan's area properties) while the route ran and before
+the final stage, and 7bc8cb7 (layout figures leave tied spare flip-flops out) before ``make signoff``, which
+found every stage up to date. Stages are redone when their inputs' content changes, so the build is what a
+``make signoff`` of 7bc8cb7 gives; its ECO scripts are run 33's. The ECO's route repeated run 33's exactly
+(the same six released nets, the same rounds), and its hand-off views equal the committed ones.
+
+Release 1.1's configuration on its own views and record:
+
+    SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``rebuilt`` 4 of 4 and ``record`` 19 of 19 (every figure equal to run 29's), and ``make checks`` passed
+all five. Release 1.2's configuration:
+
+    SIGNOFF FAIL precoder_node_eco (not signed off): 29 passed; failed: goals, record; not applicable: antenna, levels, faults
+
+on ``nets_rerouted`` 219 (at most 214) and on the missing record, as in run 33.
+``make eco_checks`` on the ECO's layout passed all six: layout figures, stall slack, scan shift, four-state,
+routed outline, and the crossing bench on the ECO's final netlist (10 of 10, 1,409 s). ``make signoff``
+therefore ended with an error, on the ECO's verdict alone.
+
+Run 35: keepouts before releases, and patch cells off held wires over their pins
+--------------------------------------------------------------------------------
+
+Two trials in build folders of their own. On run 33's patch placement, a marker on the assembled design
+with a held net first becomes a keepout for the routed net; the held net is released only where the routed
+net cannot avoid the keepout (the scratch session then drops it), or where it meets a marker again in a later
+round. Clean after round 3, one held net released (``_31426_``, over a patch pin, round 1), two keepouts on M4:
+215 nets with new wires by the same geometry comparison as sign-off's (62 patch nets routed again, 101 new,
+51 removed, and ``_31426_``), against 219.
+
+The patch placement then costs a held M2 wire over one of a new cell's pins 4 um more (commit 1192277, with
+the keepouts). The route was clean after round 3 in 1,529 s, with 584 fill cells. Round 1 left no
+router violation; six markers on the assembled design became keepouts, and in round 2 the routed net
+``_31376_`` could not avoid the one for corner spacing on M2 at (5.765, 45.522) um, so ``_31469_`` was
+released. Routed again, it took exactly its old wires (in run 33 it did the same), so 214 nets have new
+wires: the patch's 62 nets routed again, 101 new nets (67 of the patch, 34 spare tie nets) and 51 removed,
+no held net among them. This build is in the working build folder (``build/eco/flow``); the final stage,
+hand-off views and sign-off ran on it with ``make eco_final``, ``make eco_handoff_views`` and sign-off.
+``runs/eco_places.png`` (patch cells red in the west port band, spare clusters green and numbered) and
+``runs/eco_routed.png`` now show this build; run 32's placement picture is replaced.
+
+The Liberty views changed with the new placement (the LEF and pin order did not) and are committed from
+this build. ``signoff run signoff/precoder_node_eco.toml -j 8 --record`` on it (about 1,050 s) gave
+
+    SIGNOFF PASS precoder_node_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+with ``goals`` 5 of 5 (``nets_rerouted`` 214, at most 214; ``cells_moved`` 0), ``frozen`` 7 of 7, ``equiv``
+and ``rtl`` 6 of 6, ``rebuilt`` 4 of 4, and ``record`` not applicable because it wrote the ECO's 17 rows of
+``runs/signoff.csv``. This is a working build, not the release build: the release's ``make signoff`` from a
+fresh clone and ``--release`` have not run with these scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 29)
+     - ECO (run 35)
+   * - Setup WNS ``func`` SS, TT, FF (ps)
+     - +26.5, +195.7, +283.9
+     - +25.5, +197.4, +284.7
+   * - Hold WNS ``func`` SS, TT, FF (ps)
+     - +17.9, +11.3, +3.3
+     - +17.9, +11.3, +5.1
+   * - Setup WNS ``shift`` SS, FF; hold SS, FF (ps)
+     - +464.1, +718.1; +17.9, +3.3
+     - +462.6, +717.5; +17.9, +5.1
+   * - Skew within ``clk`` (ps)
+     - 34.1
+     - 33.1
+   * - Port registers from the mean, SS, TT, FF (ps)
+     - 14.8, 16.7, 18.3
+     - 16.4, 15.6, 17.3
+   * - ``clk`` arrival at SS, FF; ``pclk`` at SS (ps)
+     - 381.6, 238.6; 57.1
+     - 383.0, 239.5; 57.3
+   * - Worst clock pin slew, TT (ps)
+     - 49.7
+     - 49.7
+   * - Power at TT on the workload (mW)
+     - 95.671 (leakage 1.1511)
+     - 95.674 (leakage 1.1516)
+   * - Cell area (um2), placed cells
+     - 8,996.2; 55,125
+     - 9,037.5; 55,515
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``nets_rerouted``
+     - 
+     - 407, 51, 0, 214
+
+No ``clk`` setup or hold WNS, skew, clock pin slew or port register figure moves by more than 2 ps. The
+largest moves are the hold WNS at FF (+1.8 ps, a scan path in the buffer, away from the patch), the port
+registers at SS (+1.6 ps) and the mean ``clk`` arrival at SS (+1.4 ps). Every clock net keeps its wires, so
+the arrival moves through extraction: the new wires beside the west trunk root are the likely cause, not
+shown. Power rises by 3.4 uW; the spares' share is their leakage, 36.1 nW at TT.
+
 Open
 ----
 
-* ``nets_rerouted`` is 219 against the goal of 214: six held nets are released by the route. Five are M4
-  and M2 markers that the router does not see against obstructions, one a patch pin under a held M2 wire.
-  Placing that patch cell off held M2 wires, and keeping a routed net's M4 ends away from held M4 ends, are
-  the next trials; the goal is not relaxed.
-* The ECO has no row in ``runs/signoff.csv``, so ``record`` fails; it is written from a build that passes.
-* Release 1.2's ``make signoff`` from a fresh clone: see run 34.
+* Release 1.2 itself: ``make signoff`` from a fresh clone with commit 1192277's scripts and the ECO's committed
+  views and rows, then ``signoff run signoff/precoder_node_eco.toml --release`` on that build. Run 34 shows
+  that the base and the ECO stages repeat exactly from a fresh clone at 8 threads.
+* ``make eco_checks`` on run 35's layout had not finished when this record was written; on run 33's layout
+  (run 34) all six passed.
+* The cause of the 1.4 ps move in the mean ``clk`` arrival is not shown.
+

@@ -348,3 +348,23 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0
      - 9,037.5
      - ``15_release_1_2.rst``
+   * - 34
+     - 7bc8cb7, ``make signoff`` from a fresh clone
+     - release 1.1 rebuilt: SIGNOFF PASS, record 19 of 19, checks 5 of 5; release 1.2's ECO as run 33: FAIL on ``nets_rerouted`` 219 and ``record``
+     - +26.6
+     - 0
+     - +3.8
+     - 
+     - 0
+     - 9,037.5
+     - ``15_release_1_2.rst``
+   * - 35
+     - 1192277, on run 29's final database
+     - ECO route with keepouts before releases and patch cells off held wires over their pins: clean after 3 rounds, 214 nets with new wires; ECO sign-off with ``--record``
+     - +25.5
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 9,037.5
+     - ``15_release_1_2.rst``

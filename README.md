@@ -16,40 +16,43 @@ fast as `pclk`). It is a functional ECO on release 1.1's routed database: the RT
 `eco/crossings.patch`, which `make eco_rtl` applies to a copy in `build/eco/rtl/`, and the stages of
 `eco/eco.mk` compare the two syntheses, copy the changed cones into the database, place spare cells and
 route the new nets with every other net held. `signoff/precoder_node_eco.toml` is its sign-off
-configuration; its hand-off views are in `handoff/eco/`. Release 1.1's files are unchanged, and release 1.1
-(commit 26c4cee) is the release that ships: release 1.2 is not signed off.
+configuration; its hand-off views are in `handoff/eco/` and its rows in `runs/signoff.csv`. Release 1.1's
+files are unchanged, and release 1.1 (commit 26c4cee) is the release that ships: release 1.2 has not been
+through its release run.
 
-Its sign-off on the ECO's final database (run 33, `runs/15_release_1_2.rst`, commits 5c5dd98 to 95f0a8b):
+Where it stands (`runs/15_release_1_2.rst`, runs 33 to 35):
 
-    SIGNOFF FAIL precoder_node_eco (not signed off): 29 passed; failed: goals, record; not applicable: antenna, levels, faults
+- Run 35, commit 1192277's scripts on a working build: `signoff run signoff/precoder_node_eco.toml --record`
+  gave `SIGNOFF PASS precoder_node_eco: 30 passed; not applicable: antenna, levels, faults, record`, and wrote
+  the ECO's rows of `runs/signoff.csv`.
+- Run 34, `make signoff` from a fresh clone with run 33's ECO scripts (commit 7bc8cb7): release 1.1's
+  configuration gave `SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults`
+  with `record` 19 of 19, `make checks` and `make eco_checks` passed (the crossing bench 10 of 10 on the ECO's
+  netlist), and the ECO's configuration failed on `nets_rerouted` 219 (six held nets released) and on the
+  then missing record. Run 35's route removes those releases.
+- Open: `make signoff` from a fresh clone of the current files and `signoff run
+  signoff/precoder_node_eco.toml --release` on it.
 
-`goals` fails on `nets_rerouted`: 219 against at most 214, because the route releases six held nets (each
-named with its reason in the record). `record` fails because `runs/signoff.csv` has no row for the ECO yet;
-it is written only from a build that passes. Run 34, `make signoff` from a fresh clone, is described in the
-same record.
-
-| Figure | Release 1.1 (run 29) | Release 1.2 ECO (run 33) | Target of 1.2 | Status |
+| Figure | Release 1.1 (run 29) | Release 1.2 ECO (run 35) | Target of 1.2 | Status |
 |---|---|---|---|---|
 | Locked testbench on the patched RTL | | sign-off `lock`, `design`, `bench`: 3, 14 and 16 items passed | passes unchanged | met |
-| Crossing bench (9 ratios, saturation) | fails 9 of 10 with the recorded line (RTL and final netlist) | patched RTL 10 of 10, patched synthesis netlist 10 of 10 (run 31); ECO netlist: see run 34 | fails on 1.1 as recorded, passes on 1.2 | met on RTL and synthesis |
+| Crossing bench (9 ratios, saturation) | fails 9 of 10 with the recorded line (RTL and final netlist) | patched RTL and synthesis 10 of 10 (run 31), run 33's ECO netlist 10 of 10 (runs 33 and 34) | fails on 1.1 as recorded, passes on 1.2 | met; run 35's netlist not yet run |
 | Mutants of the crossing logic | | 15 of 16 caught, one equivalent at the ports | each caught or explained | met |
 | `frozen` | not applicable | 7 of 7: no start cell moved, 51 gates removed and 34 spare flip-flops, all listed | passed | met |
 | `equiv`, `rtl` | proved | 6 of 6 and 6 of 6 against the patched RTL | proved | met |
 | `cells_added`, `cells_removed`, `cells_moved` | | 407 (sign-off's count; 67 patch and 374 spare cells by the stage), 51, 0 | moved 0 | met |
-| `nets_rerouted` | | 219: 101 new, 62 patch nets and 6 released held nets routed again, 51 removed | at most 214 (patch and spares) | missed by 5 |
-| Setup WNS `func` SS, TT, FF | +26.5, +195.7, +283.9 ps | +26.6, +196.1, +283.9 ps | met, within 2 ps | met |
-| Hold WNS `func` SS, TT, FF | +17.9, +11.3, +3.3 ps | +17.7, +11.3, +3.8 ps | met, within 2 ps | met |
-| `shift` setup SS, FF; hold SS, FF | +464.1, +718.1; +17.9, +3.3 ps | +464.0, +718.0; +17.7, +3.8 ps | met | met |
+| `nets_rerouted` | | 214: 101 new, 62 patch nets routed again, 51 removed; one held net released and routed back onto its own wires | at most 214 (patch and spares) | met |
+| Setup WNS `func` SS, TT, FF | +26.5, +195.7, +283.9 ps | +25.5, +197.4, +284.7 ps | met, within 2 ps | met |
+| Hold WNS `func` SS, TT, FF | +17.9, +11.3, +3.3 ps | +17.9, +11.3, +5.1 ps | met, within 2 ps | met |
+| `shift` setup SS, FF; hold SS, FF | +464.1, +718.1; +17.9, +3.3 ps | +462.6, +717.5; +17.9, +5.1 ps | met | met |
 | Skew within `clk` | 34.1 ps | 33.1 ps | <= 80 ps, within 2 ps | met |
 | Worst clock pin slew, TT | 49.7 ps | 49.7 ps | <= 60 ps | met |
-| Port registers from the mean, SS, TT, FF | 14.8, 16.7, 18.3 ps | 15.0, 16.4, 18.0 ps | <= 50 ps | met |
-| Power at TT on the workload | 95.671 mW | 95.673 mW; the spares 36.1 nW of leakage | reported, spares apart | reported |
+| Port registers from the mean, SS, TT, FF | 14.8, 16.7, 18.3 ps | 16.4, 15.6, 17.3 ps | <= 50 ps, within 2 ps | met |
+| Mean `clk` arrival, SS | 381.6 ps | 383.0 ps (clock wires unchanged) | reported | |
+| Power at TT on the workload | 95.671 mW | 95.674 mW; the spares 36.1 nW of leakage | reported, spares apart | reported |
 | Routing, DRC, LVS, IR drop | pass | pass (`routing` 6 of 6, `drc` 3 of 3, `lvs` 7 of 7, 2.50%) | pass | met |
 | Spares | | 34 clusters, 374 cells, farthest register 22.98 um | about 25 um | met |
-| ECO sign-off, `make signoff` from a fresh clone, `--release` | | FAIL on `nets_rerouted` and `record` | SIGNOFF PASS | open |
-
-Open: the six released held nets (five markers on M4 and M2 that the router does not see against the held
-shapes, one patch pin under a held M2 wire), the ECO's rows of `runs/signoff.csv`, and the release itself.
+| Release run: `make signoff` from a fresh clone, `--release` | | not run with the current files | SIGNOFF PASS | open |
 
 ## Release 1.1
 

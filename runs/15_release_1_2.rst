@@ -365,13 +365,15 @@ registers at SS (+1.6 ps) and the mean ``clk`` arrival at SS (+1.4 ps). Every cl
 the arrival moves through extraction: the new wires beside the west trunk root are the likely cause, not
 shown. Power rises by 3.4 uW; the spares' share is their leakage, 36.1 nW at TT.
 
+``make eco_checks`` on this build passed all six: layout figures, stall slack, scan shift, four-state,
+routed outline and the crossing bench on the ECO's final netlist (10 of 10, 1,129 s). CI in a fresh clone of
+6e72476 with an empty ``HOME``: ``ci: 12 passed, 0 failed`` in 1,375 s.
+
 Open
 ----
 
 * Release 1.2 itself: ``make signoff`` from a fresh clone with commit 1192277's scripts and the ECO's committed
   views and rows, then ``signoff run signoff/precoder_node_eco.toml --release`` on that build. Run 34 shows
   that the base and the ECO stages repeat exactly from a fresh clone at 8 threads.
-* ``make eco_checks`` on run 35's layout had not finished when this record was written; on run 33's layout
-  (run 34) all six passed.
 * The cause of the 1.4 ps move in the mean ``clk`` arrival is not shown.
 

@@ -36,7 +36,7 @@ Where it stands (`runs/15_release_1_2.rst`, runs 33 to 35):
 | Figure | Release 1.1 (run 29) | Release 1.2 ECO (run 35) | Target of 1.2 | Status |
 |---|---|---|---|---|
 | Locked testbench on the patched RTL | | sign-off `lock`, `design`, `bench`: 3, 14 and 16 items passed | passes unchanged | met |
-| Crossing bench (9 ratios, saturation) | fails 9 of 10 with the recorded line (RTL and final netlist) | patched RTL and synthesis 10 of 10 (run 31), run 33's ECO netlist 10 of 10 (runs 33 and 34) | fails on 1.1 as recorded, passes on 1.2 | met; run 35's netlist not yet run |
+| Crossing bench (9 ratios, saturation) | fails 9 of 10 with the recorded line (RTL and final netlist) | patched RTL and synthesis 10 of 10 (run 31), the ECO's final netlist 10 of 10 (runs 33, 34 and 35) | fails on 1.1 as recorded, passes on 1.2 | met |
 | Mutants of the crossing logic | | 15 of 16 caught, one equivalent at the ports | each caught or explained | met |
 | `frozen` | not applicable | 7 of 7: no start cell moved, 51 gates removed and 34 spare flip-flops, all listed | passed | met |
 | `equiv`, `rtl` | proved | 6 of 6 and 6 of 6 against the patched RTL | proved | met |
@@ -201,7 +201,7 @@ loop check, the counter bench, the `read_pending` proof, release 1.2's patched R
 design and bench, the crossing bench on both releases' RTL, and the crossing mutants), the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
-at commit 42147f6 ("ci: 12 passed, 0 failed", 1,498 s on seven cores, beside ECO runs on the other cores),
+at commit 6e72476 ("ci: 12 passed, 0 failed", 1,375 s, beside the ECO's checks), at 42147f6 (1,498 s on seven cores, beside ECO runs),
 and at commit 26c4cee, release 1.1 ("ci: 8 passed, 0 failed", 1,033 s on seven cores, beside a sign-off run on
 the other cores); at 108603c it took 1,007 s, and 763 s alone at d1d44a8.
 

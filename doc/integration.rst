@@ -104,8 +104,8 @@ Arming a load
 ``LOAD_CONFIG`` is written with the first group and the group count, and any value is then written to
 ``LOAD_START``. An accepted start completes without ``pslverr`` and sets ``STATUS.load_busy`` at once. The
 bit stays set until the node has drained the sweeps ahead of the load, taken every word and released the
-pipeline, so software polls ``STATUS`` until it reads 0 and then feeds the words on the channel load port. A
-start answered with ``pslverr`` has armed nothing. ``LOAD_CONFIG`` can be rewritten during a load and serves
+pipeline. The words are fed on the channel load port as ``channel_ready`` takes them while the bit is set, and
+software polls ``STATUS`` until it reads 0 before it arms the next load. A start answered with ``pslverr`` has armed nothing. ``LOAD_CONFIG`` can be rewritten during a load and serves
 the next one.
 
 Reading counters

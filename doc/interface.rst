@@ -140,11 +140,12 @@ These beats are discarded, each one counted in ``DISCARD_COUNT``:
 
 * the beats of a vector in progress when a beat with ``ring_in_first`` high arrives before its third beat,
 * a beat with ``ring_in_first`` low and no vector in progress (after a third beat, say, or after a reset),
-* all three beats of a vector that finds all 64 buffer places taken.
+* all three beats of a vector whose first beat finds all 64 buffer places taken, even if a place frees
+  before its third beat.
 
-``ring_in_ready`` is high in the cycle after an edge at which at most 61 places were taken, counting a vector
-in progress as taken, and low otherwise and throughout the ``clk`` domain's reset. A sender that obeys it
-with two beats of skid never loses a vector. Beats are ignored, and not counted, while the ``clk`` domain is
+``ring_in_ready`` is high in the cycle after edge k if at most 61 places were taken by the beats up to edge
+k − 2, counting a vector in progress as taken, and low otherwise and throughout the ``clk`` domain's reset. A
+sender that obeys it with two beats of skid fills at most 63 places and never loses a vector. Beats are ignored, and not counted, while the ``clk`` domain is
 in reset. The first beat accepted after a reset is one at the first edge after the synchronized reset ends.
 
 Ring out
@@ -174,7 +175,8 @@ Channel load
 A word moves at every rising edge of ``clk`` at which ``channel_valid`` and ``channel_ready`` are both high.
 ``channel_ready`` comes from a register and is high only during an armed load, after the sweeps ahead of it
 have finished (see the specification). Words are written in linear order from word 32 x first group. The
-readies do not hold the load. ``channel_valid`` outside a load is ignored.
+readies do not hold the load. ``channel_ready`` stays high from its rise to the last word, whatever the
+readies, unless a reset of the ``clk`` domain ends the load. ``channel_valid`` outside a load is ignored.
 
 APB
 ---
@@ -202,8 +204,9 @@ Where requests meet
    * - ``LOAD_START`` while ``STATUS.compute_reset`` is set
      - refused with ``pslverr``
    * - load armed while vectors are in the buffer or in slots
-     - vectors stored before the request reaches the ``clk`` domain are swept with the old columns, later
-       ones with the new; a vector completed within the crossing window may fall on either side
+     - a vector whose third beat is taken at or before the second ``clk`` edge after the ``pclk`` edge that
+       completes ``LOAD_START`` is swept with the old columns, one taken from the fourth edge on with the
+       new, and one at the third edge with either
    * - ``channel_valid`` high outside a load, or during a reset of the ``clk`` domain
      - ignored
    * - ring-in beat during a reset of the ``clk`` domain
@@ -222,14 +225,16 @@ Where requests meet
      - row overwritten, ``OVERWRITE_COUNT`` incremented
    * - second sweep to an empty row (after a reset of the ``clk`` domain, say)
      - swept from zero samples, ``EMPTY_COUNT`` incremented, valid bit stays clear
-   * - second sweep stored before the first sweep of its index has left ring out
+   * - second sweep whose third beat does not come at a later ``clk`` edge than the first sweep's third
+       ring-out beat
      - reads the row as it stands when it takes its slot; the outcome is not defined beyond that
    * - second sweep of an index whose first sweep was discarded
      - as an empty row
    * - readies low throughout a reset of the ``clk`` domain
      - the reset still clears every register, because the clock gates are forced open in reset
    * - reset of the ``clk`` domain during a load
-     - the load ends; words written so far stay; ``load_busy`` falls once the ``pclk`` side sees the reset
+     - the load ends; a word taken at least two ``clk`` cycles before ``rst_n`` falls is written, a later one
+       may be lost, and software loads again; ``load_busy`` falls once the ``pclk`` side sees the reset
    * - reset of the ``pclk`` domain after an accepted ``LOAD_START``, before or during the load
      - the request is kept and taken, the load runs to its end, and ``load_busy`` stays set until it has,
        with no gap after the reset, because the acknowledge is held for the whole load and its synchronizer

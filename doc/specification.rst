@@ -226,9 +226,9 @@ Transmit store rows
 A first sweep writes its samples to row ``index`` at its end and sets the row's valid bit. If the bit was
 already set, the overwrite counter is incremented and the row is written all the same. A second sweep reads
 row ``index`` when it takes its slot and clears the valid bit. If the bit was clear, the empty counter is
-incremented and the sweep starts from zero samples. The node never waits on the store. A second sweep must
-reach the node after the first sweep of its index has left ring out; if it does not, it reads the row as it
-stands when it takes its slot.
+incremented and the sweep starts from zero samples. The node never waits on the store. A second sweep's
+third beat must come at a later ``clk`` edge than the first sweep's third ring-out beat; if it does not, it
+reads the row as it stands when it takes its slot.
 
 Stall and broadcasts
 --------------------
@@ -272,9 +272,10 @@ A load is armed over APB with a first group and a group count. It takes effect b
    ``channel_valid`` and ``channel_ready`` are high, ``32 x count`` words in all.
 #. After the last word ``channel_ready`` falls, the freeze is released and slot loading resumes.
 
-Every sweep therefore uses wholly old or wholly new columns. A vector whose last beat arrives within the few
-cycles in which the request crosses can fall on either side, so software that needs an exact boundary arms
-the load while ring in is idle. The readies do not hold the load, and ring in keeps filling the buffer during
+Every sweep therefore uses wholly old or wholly new columns. A vector whose third beat is taken at or before
+the second ``clk`` edge after the ``pclk`` edge that completes ``LOAD_START`` is swept with the old columns,
+one taken from the fourth edge on with the new, and one at the third edge with either. Software that needs
+an exact boundary arms the load while ring in is idle. The readies do not hold the load, and ring in keeps filling the buffer during
 it.
 
 Register map
@@ -313,27 +314,32 @@ to a read-only register and a refused load start, and such a write changes nothi
      - RO
      - 0
      - bit 0 ``load_busy`` (armed, waiting or loading), bit 1 ``compute_reset`` (the ``clk`` domain is in
-       reset)
+       reset); other bits read zero
    * - 0x010
      - ``DISCARD_COUNT``
      - RO
      - 0
-     - ring-in beats discarded, 16 bits, saturating
+     - ring-in beats discarded, 16 bits, saturating; bits 31 to 16 read zero
    * - 0x014
      - ``OVERWRITE_COUNT``
      - RO
      - 0
-     - first sweeps that found their transmit store row valid, 16 bits, saturating
+     - first sweeps that found their transmit store row valid, 16 bits, saturating; bits 31 to 16 read zero
    * - 0x018
      - ``EMPTY_COUNT``
      - RO
      - 0
-     - second sweeps that found their row empty, 16 bits, saturating
+     - second sweeps that found their row empty, 16 bits, saturating; bits 31 to 16 read zero
    * - 0x01C
      - ``TX_COUNT``
      - RO
      - 0
      - vectors sent on transmit out, 32 bits, wrapping
+
+``DISCARD_COUNT`` counts a discarded beat one ``clk`` cycle after the beat that decides the discard (a stray
+beat, the first beat that cuts a vector short, or the third beat of a vector that found the buffer full).
+``OVERWRITE_COUNT`` and ``EMPTY_COUNT`` count a sweep before its first ring-out beat. ``TX_COUNT`` counts a
+vector at the edge that sends its second transmit beat. The age of a copy counts from these edges.
 
 The counters live in the ``clk`` domain and are reset only by its reset. A four-phase handshake copies all
 four of them at once to the ``pclk`` domain, so a read returns a consistent set that is at most 12 ``pclk``
@@ -425,7 +431,7 @@ Every synchronizer has two stages, so a level is seen within three cycles of the
 synchronizers of ``compute_reset`` and of the load acknowledge have no reset, so that they follow the
 ``clk`` side through a reset of the ``pclk`` domain. The group fields have no reset either. The crossings
 hold at any ratio of ``clk`` to ``pclk``. Where a bound in time remains, it is given in cycles of both
-clocks below, with its value in ``func``.
+clocks below, with its value in ``func``. A bound counts only the time in which both clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -467,9 +473,10 @@ Resets
 ~~~~~~
 
 ``rst_n`` (``clk``) and ``presetn`` (``pclk``) are active low and asynchronous at their pins. Each passes a
-two-flop synchronizer in its own domain, and every flip-flop but the stages of the two ``pclk`` synchronizers
-named above and the group fields is reset synchronously from it, because no ASAP7 scan flip-flop has an
-asynchronous reset. The synchronized reset follows the pin by two to three cycles of its clock at both
+two-flop synchronizer in its own domain. Every control flip-flop (state, valid bits, pointers, counters) but
+the stages of the two ``pclk`` synchronizers named above and the group fields is reset synchronously from it,
+because no ASAP7 scan flip-flop has an asynchronous reset. Registers that hold data behind a valid bit are not
+reset. The synchronized reset follows the pin by two to three cycles of its clock at both
 edges.
 
 A reset of the ``clk`` domain alone:
@@ -477,7 +484,8 @@ A reset of the ``clk`` domain alone:
 * clears every slot, pipeline, port register, framing state, counter and transmit store valid bit, so
   vectors in flight and in the buffer are lost, and holds ``ring_in_ready``, ``channel_ready``,
   ``ring_out_valid`` and ``tx_valid`` low,
-* abandons a channel load in progress; the words written so far stay, and software loads again,
+* abandons a channel load in progress; a word taken at least two ``clk`` cycles before ``rst_n`` falls is
+  written, a later one may be lost, and software loads again,
 * leaves the channel store and the transmit store contents in the macros; with the valid bits clear, a
   second sweep after the reset finds its row empty and is counted,
 * makes the ``pclk`` side drop a pending load request once it sees ``compute_reset``, and read the counters

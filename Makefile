@@ -180,13 +180,15 @@ check_floorplan: 9_place
 clean:
 	rm -rf $(BUILD_DIR)
 
-# release 1.2: the crossing change as an ECO on release 1.1's routed database
-# The patch is applied to a copy of the RTL, which is synthesized by the same script into a folder of its own.
+# release 1.2: the crossing change and the drain change as an ECO on release 1.1's routed database
+# The patches are applied in turn to a copy of the RTL, which is synthesized by the same script into a folder
+# of its own.
 ECO_DIR = build/eco
 
 eco_rtl:
 	@rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR) && cp -r rtl $(ECO_DIR)/
-	cd $(ECO_DIR) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/crossings.patch
+	cd $(ECO_DIR) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/crossings.patch \
+		&& patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/eco/drain.patch
 
 eco_synth: eco_rtl
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR)/synth RTL_FILES="$$(ls $(ECO_DIR)/rtl/*.v | sort | tr '\n' ' ')" 1_synth
@@ -200,10 +202,11 @@ eco_handoff_views: eco_handoff
 	@mkdir -p handoff/eco
 	cp $(addprefix $(ECO_FLOW)/handoff/,precoder_node.lef precoder_node_SS.lib precoder_node_FF.lib precoder_node_pins.txt) handoff/eco/
 
-# The ECO adds and removes no flip-flop, so the chains are release 1.1's. The crossing bench runs on the
-# ECO's final netlist beside the project's checks.
+# The chains are release 1.1's without the registers that the patch removed. The crossing and drain
+# benches run on the ECO's final netlist beside the project's checks.
 eco_checks: eco_final
-	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs && cp build/flow/reports/scan_chains.txt $(ECO_FLOW)/reports/
+	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs && python3 eco/chains.py --start build/flow/reports/scan_chains.txt \
+		--removed $(ECO_FLOW)/reports/eco_removed_registers.txt --output $(ECO_FLOW)/reports/scan_chains.txt
 	@status=0; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) CHECK_PREREQ= checks || status=1; \
 	if bash eco/run_crossings.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/crossings_netlist.log 2>&1; then \

@@ -1,4 +1,5 @@
 yosys -import
+package require struct::set
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # cell views
@@ -21,6 +22,30 @@ read_verilog [file join $root build eco synth 1_synth.v]
 yosys rename $design patched
 hierarchy -check
 flatten -noscopeinfo start patched
+
+# registers that the patched RTL no longer has
+# They leave the comparison here, and the patch stage takes them out of the routed design.
+set listing [file join $report_dir eco_register_lists.txt]
+tee -q -o $listing select -list start/t:DFF* patched/t:DFF*
+set registers {start {} patched {}}
+set channel [open $listing]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^(start|patched)/(\S+)$} [string trim $line] -> side name]} {
+        dict lappend registers $side $name
+    }
+}
+close $channel
+set removed_registers [lsort [struct::set difference [dict get $registers start] [dict get $registers patched]]]
+set added_registers [struct::set difference [dict get $registers patched] [dict get $registers start]]
+if {[llength $added_registers]} {
+    error "eco compare: the patched design has registers that the start lacks: $added_registers"
+}
+set channel [open [file join $report_dir eco_removed_registers.txt] w]
+puts -nonewline $channel [join $removed_registers \n]
+close $channel
+foreach name $removed_registers {
+    delete start/[string map {[ \\[ ] \\] . \\.} $name]
+}
 
 # compare points
 # Every register, clock gate and macro is cut by its instance name: its inputs (D, CLK, ENA, the macro's

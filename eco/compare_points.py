@@ -9,6 +9,7 @@ parser.add_argument("--ports", required=True, help="port list of the cut start d
 parser.add_argument("--status", required=True, help="equiv_status after equiv_simple")
 parser.add_argument("--report", required=True)
 parser.add_argument("--changed", required=True, help="changed registers, one a line")
+parser.add_argument("--removed", required=True, help="registers of the start that the patched synthesis lacks")
 args = parser.parse_args()
 
 
@@ -105,6 +106,11 @@ lines.append("")
 lines.append(f"Changed points ({len(changed)}), each a register's next state")
 lines.append("")
 lines.extend(changed)
+removed = [line.strip() for line in Path(args.removed).read_text().splitlines() if line.strip()]
+lines.append("")
+lines.append(f"Removed registers ({len(removed)}), left out of the comparison and taken out by the patch")
+lines.append("")
+lines.extend(removed)
 Path(args.report).write_text("\n".join(lines) + "\n")
 Path(args.changed).write_text("\n".join(changed) + "\n")
 print(f"compare_points: {bits} points, {unproven} changed")

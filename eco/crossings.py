@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from scan_shift import FINISH, CheckError, Netlist, macro_files, write_cell_models  # noqa: E402
 
 BENCH = ROOT / "eco" / "tb" / "crossings_tb.sv"
-PATCH = ROOT / "eco" / "crossings.patch"
+PATCHES = [ROOT / "eco" / "crossings.patch", ROOT / "eco" / "drain.patch"]
 MUTANTS = ROOT / "eco" / "mutants.txt"
 ECO_RTL = ROOT / "build" / "eco" / "rtl"
 MACRO_MODELS = sorted((ROOT / "tb" / "models").glob("*.v"))
@@ -104,15 +104,16 @@ def netlist_design(path, work):
 
 
 def patched_rtl(folder):
-    # release 1.1's RTL with the ECO patch, made the way the eco_rtl target makes it
+    # release 1.1's RTL with the ECO's patches, made the way the eco_rtl target makes it
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     shutil.copytree(ROOT / "rtl", folder / "rtl")
-    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--quiet", "-i", str(PATCH)], cwd=folder,
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        raise CheckError(f"the ECO patch does not apply to rtl/: {result.stdout}{result.stderr}")
+    for patch in PATCHES:
+        result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "--quiet", "-i", str(patch)], cwd=folder,
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise CheckError(f"{patch.name} does not apply to rtl/: {result.stdout}{result.stderr}")
     return folder / "rtl"
 
 

@@ -16,7 +16,7 @@ eco_patch: 17_final eco_synth
 		yosys -c eco/compare.tcl && \
 		python3 eco/compare_points.py --ports $(ECO_FLOW)/reports/eco_compare_ports.txt \
 			--status $(ECO_FLOW)/reports/eco_compare_status.txt --report $(ECO_FLOW)/reports/eco_compare.txt \
-			--changed $(ECO_FLOW)/eco_changed.txt && \
+			--changed $(ECO_FLOW)/eco_changed.txt --removed $(ECO_FLOW)/reports/eco_removed_registers.txt && \
 		python3 eco/cone.py --netlist $(ECO_DIR)/synth/1_synth.v --changed $(ECO_FLOW)/eco_changed.txt \
 			--tcl $(ECO_FLOW)/eco_cone.tcl --report $(ECO_FLOW)/reports/eco_cone.txt && \
 		$(OPENROAD) eco/patch.tcl && \

@@ -118,6 +118,94 @@ foreach root $eco_roots {
     puts "eco_patch: $register takes its next state from [[dict get $nets $key] getName] at [[$head getInst] getName]/[[$head getMTerm] getName], in place of [$cell getName]"
 }
 
+# registers that the patched RTL no longer has
+# Each leaves its scan chain: the link after it, a scan input or a buffer chain that ends at scan inputs or
+# a scan output port, takes the scan input that the register took. Its clock and scan enable nets are
+# routed again without it, and its next-state logic joins the dead gates below.
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+        return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads 0
+    foreach other [$net getITerms] {
+        if {![$other isInputSignal]} continue
+        if {![scan_only $other]} {
+            return 0
+        }
+        incr loads
+    }
+    return [expr {$loads + [llength [$net getBTerms]] > 0}]
+}
+
+set removed_registers {}
+set channel [open [file join $report_dir eco_removed_registers.txt]]
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+        lappend removed_registers [string map {[ \\[ ] \\]} [string trim $line]]
+    }
+}
+close $channel
+set register_outputs {}
+foreach register $removed_registers {
+    set inst [$block findInst $register]
+    if {$inst eq "NULL"} {
+        error "eco_patch: removed register $register is not in the routed design"
+    }
+    set scan_in [[$inst findITerm SI] getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {$scan_in eq "NULL" || $output eq "NULL"} {
+        error "eco_patch: removed register $register is not on a scan chain"
+    }
+    set links 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal] || ![scan_only $iterm]} continue
+        $iterm disconnect
+        $iterm connect $scan_in
+        incr links
+        puts "eco_patch: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the scan input [$scan_in getName] of $register"
+    }
+    if {$links != 1 && [llength [$output getBTerms]] == 0} {
+        error "eco_patch: $register has $links scan links after it"
+    }
+    foreach pin {D CLK SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        dict set changed_nets [$net getName] 1
+        set driver [net_driver $net]
+        if {$pin eq "D" && $driver ne "NULL"} {
+            lappend old_drivers [list [$driver getInst] $register]
+        }
+    }
+    set location [$inst getLocation]
+    lappend removed [list $register [[$inst getMaster] getName] \
+        [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}] \
+        "register that the patched RTL no longer has"]
+    lappend register_outputs [$output getName]
+
+    # the clock nets are dont_touch, which blocks the removal of their sinks
+    set held {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            lappend held $net
+            $net setDoNotTouch 0
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
+
 # dead gates
 # A gate whose outputs no longer reach any pin is removed, and so on back through its inputs. Only gates
 # reached from the replaced drivers are looked at, and never a register, clock gate, macro or clock cell.
@@ -179,6 +267,16 @@ while {[llength $queue]} {
             lappend queue [list [$driver getInst] $register]
         }
     }
+}
+foreach name $register_outputs {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+        error "eco_patch: $name of a removed register still has loads after the dead gates are gone"
+    }
+    dict unset changed_nets $name
+    lappend removed_nets $name
+    odb::dbNet_destroy $net
 }
 foreach name [dict keys $changed_nets] {
     if {[$block findNet $name] eq "NULL"} {

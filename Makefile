@@ -211,6 +211,8 @@ eco_checks: eco_final
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) CHECK_PREREQ= checks || status=1; \
 	if bash eco/run_crossings.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/crossings_netlist.log 2>&1; then \
 		echo "crossings_netlist: pass"; else echo "crossings_netlist: FAIL, see $(ECO_FLOW)/logs/crossings_netlist.log"; status=1; fi; \
+	if bash eco/run_drain.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/drain_netlist.log 2>&1; then \
+		echo "drain_netlist: pass"; else echo "drain_netlist: FAIL, see $(ECO_FLOW)/logs/drain_netlist.log"; status=1; fi; \
 	exit $$status
 
 include eco/eco.mk

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work began, again for three cases found later by reading the plan
 against the requirements, and once more for release 1.2, whose crossings hold at any ratio of the clocks
-(rows X1 to X7 for the assumptions found in the RTL, E1 to E5 for the ECO that carries the change). Each
+(rows X1 to X7 for the assumptions found in the RTL, D1 for the channel load's drain, E1 to E6 for the ECO
+that carries both changes). Each
 row gives the failing case, its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are those of the verification plan.
 
@@ -278,6 +279,17 @@ placement parasitics before any correction and the routed figures of run 11.
      - crossing bench power-up at each ratio, the locked testbench, four-state simulation on the ECO's
        netlist
 
+   * - D1
+     - The drain before a channel load counts 16 advancing cycles from the last active slot, and the count
+       starts from zero at a ``clk`` reset. With ``ring_out_ready`` or ``tx_ready`` low from power-up, or
+       sampled low from two to four edges after a sweep's last output beat, nothing advances and the load
+       waits for the readies, although no sweep is ahead of it.
+     - high
+     - The drain ends once no slot is active, no finished sweep waits to enter the egress line, and the line
+       and both port registers are empty. The count is removed.
+     - drain bench on release 1.1's RTL (the recorded failures) and on the patched RTL at 3 and 4 lanes, and
+       on the ECO's final netlist
+
    * - E1
      - Editing ``rtl/`` or release 1.1's sign-off configuration in place would break the lock and the
        rebuild of release 1.1.
@@ -307,8 +319,8 @@ placement parasitics before any correction and the routed figures of run 11.
    * - E4
      - A new ``clk``-side flip-flop, or a dead one whose clock is tied, changes the tree's sinks.
      - medium
-     - Each such flip-flop is listed under the ECO's frozen exceptions. The patch adds and removes none, and
-       the spare flip-flops have their clock tied low.
+     - Each such flip-flop is listed under the ECO's frozen exceptions. The patch adds none and removes the
+       five of the drain count, and the spare flip-flops have their clock tied low.
      - sign-off's ``frozen`` check (``clock_tree``)
    * - E5
      - A new bound that moves what the locked testbench asserts at 1.0 and 10 ns would block the release.
@@ -316,3 +328,12 @@ placement parasitics before any correction and the routed figures of run 11.
      - The bounds are chosen to give the functional clocks' figures (64 ns of ``rst_n``, 40 ns of
        ``presetn``).
      - the locked testbench on the patched RTL (sign-off's ``bench`` in the ECO's configuration)
+   * - E6
+     - A register that the patched RTL no longer has, left in the layout, is a live register that neither
+       the patched synthesis nor the RTL contains, on a scan chain and a clock net. Taken out alone, it leaves
+       wires that end on no pin, on the clock and scan enable nets among others.
+     - high
+     - The patch removes the register with its next-state logic, hands its scan link on to the register's
+       own scan input, and routes its clock, scan enable and scan input nets again. The ECO's chain report
+       is release 1.1's without it.
+     - sign-off's ``equiv``, ``rtl`` and ``frozen`` on the ECO, the scan shift check on its chain report

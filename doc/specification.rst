@@ -115,9 +115,10 @@ its inner-product half and one in its update half.
      - 20.8 M vectors/s
      - 11.5 M/s needed (410 subcarriers x 28,000 symbols/s), so at most 86.9 cycles a vector
    * - sweep through an idle node
-     - 144 cycles (bench ``idle_sweep`` at commit 0555c43)
-     - about 140 cycles
-     - 8 loops, plus ingress, slot wait and egress; at most 160
+     - 144 to 147 cycles over the slot phases (drain bench ``idle_sweep``, run 36)
+     - 135 to 137 cycles (same run)
+     - from the edge that takes ring-in beat 0 to the edge that sends the third ring-out beat; 8 loops,
+       plus ingress, slot wait and egress; at most 160
 
 Two lanes would give a 24-cycle loop with four slots, or a sweep of about 163 cycles with three, so they
 are excluded. The lane count of the build is the one whose first synthesis came nearest 50,000 cells; the

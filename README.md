@@ -153,7 +153,7 @@ project's scripts) or `make handoff`.
 | Hold, every corner and mode | >= 0 with 8 ps uncertainty | SS +17.9, TT +11.3, FF +3.3 ps | SS +10.7, TT +12.0, FF +2.8 ps | met |
 | Sustained throughput | <= 86.9 cycles a vector | 64 cycles (`bench_vector_cycles`) | 64 | met in RTL simulation |
 | Throughput with both readies random every cycle | same vectors, bit-exact | 115.40 cycles a vector (`bench_random_ready_vector_cycles`) | 115.40 | met in RTL simulation |
-| Sweep through an idle node | <= 160 cycles | 146 cycles (`bench_sweep_cycles`) | 146 | met in RTL simulation |
+| Sweep through an idle node, from the edge that takes ring-in beat 0 to the edge that sends the third ring-out beat | <= 160 cycles | 144 to 147 cycles over the slot phases (drain bench `idle_sweep` on this RTL, run 36; 135 to 137 at 4 lanes); 146 at the locked bench's one phase (`bench_sweep_cycles`, run 28) | 146 (`bench_sweep_cycles`, run 20) | met in RTL simulation |
 | Residual loop | <= 18 cycles | 16 cycles; run-time check of every residual in the loop check (`tb/run_loop_check.sh`, in CI) | 16 | met in RTL simulation |
 | Bench on the final netlist | pass from three random starts and all ones | 24 of 24 gate-level items on the synthesized and the final netlist | 24 of 24 | met |
 | Equivalence, final to synthesized | proved | proved, 6 of 6 items | 6 of 6 | met |

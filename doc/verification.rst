@@ -387,6 +387,58 @@ and the consistency of one copy are not checked here. The time allowed for ``loa
 last word (16 ``clk`` cycles plus 6 ``pclk`` cycles) is the bench's, since the specification gives none.
 Netlist runs have no delays.
 
+Drain bench
+-----------
+
+``eco/tb/drain_tb.sv`` checks the channel load's drain at the ports, at ``clk`` 1 ns and ``pclk`` 10 ns.
+A load must start once the sweeps ahead of it have finished and their outputs have been sent, whatever the
+readies, and must not start while a sweep ahead of it still has a beat to send. The bench allows
+``channel_ready`` 3 ``clk`` cycles for the request's crossing after the ``pclk`` edge that completes
+``LOAD_START`` and 8 more for the freeze, or 8 cycles after the last output beat where that is later. The
+specification gives no bound for the freeze, so the 8 cycles are the bench's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``power_up``
+     - both resets at their minimum lengths, ``ring_out_ready``, ``tx_ready`` or both low from power-up,
+       a load of one group armed, its 32 words fed with the readies still low and ``STATUS`` back to 0
+   * - ``traffic``
+     - one first-sweep and one second-sweep vector into an idle node, the readies sampled low from one or
+       two edges before the last output beat E (the load must wait) and from E+1 to E+6 (it must start)
+   * - ``first_sweep``, ``second_sweep``
+     - the readies sampled low from every edge of the sweep, from the edge that takes the last ring-in beat
+       to E, a load armed while they are low and held 64 cycles, then the readies raised: the remaining
+       beats must go out before ``channel_ready`` rises
+   * - ``idle_sweep``
+     - one first-sweep vector at a time into an idle node, beat 0 at each phase of the slot rotation over
+       three rotations; prints ``sweep_cycles_min`` and ``sweep_cycles_max`` and fails over 160 cycles
+
+``bash eco/run_drain.sh`` runs the bench on the patched RTL at 3 and 4 lanes, which must pass every run, and
+on release 1.1's RTL, which must fail the four drain runs with the recorded lines and pass ``idle_sweep``.
+Release 1.1's first miss at 3 lanes is
+
+    BENCH FAIL 3 lanes, pclk +0.183 ns, power-up with ring_out_ready low: channel_ready low 11 clk cycles after LOAD_START completed, with no output due
+
+``bash eco/run_drain.sh netlist FILE`` runs it on a flat netlist at 3 lanes, and ``make eco_checks`` on the
+ECO's final netlist. In run 36 (commit fb73af0, 62 s on three cores) the patched RTL passed 10 of 10 and
+release 1.1's RTL gave its 8 recorded failures and 2 passes. The idle sweep took 144 to 147 cycles at 3 lanes
+(144, 147, 146, 145 repeating with the 4-cycle turn) and 135 to 137 at 4 lanes, on both RTLs.
+
+Six mutants of the drain condition were run by hand on copies of the patched RTL. The drain without the
+egress term and without the ring-out port register are caught by ``traffic``, and without the active slots,
+the egress line and the pending finish by the two sweep runs. The drain without the transmit port register
+survives. A transmit beat waits only while its sweep is still in the egress line, because the transmit valid
+is loaded from two stages inside the line on the edge that moves the sweep on, and in 169 second sweeps at
+3 lanes and 159 at 4 no transmit beat came after the sweep's first ring-out beat. Only scan shifting can
+load the other state, so the term is redundant in operation and the mutant is taken as equivalent.
+
+The bench's limits: one vector is in flight in each case, so stalls with several sweeps in the egress line
+are not swept, and no data is checked (residuals and channel words are zero). A sweep run uses one ``pclk``
+phase, since its load waits out the stall. Netlist runs have no delays.
+
 Proof of the read_pending mutant
 --------------------------------
 
@@ -673,9 +725,7 @@ These are known gaps of the verification as it stands. Each is still open.
   the request is still up through a ``pclk`` reset, so the clear cannot act before the ``clk`` side has taken
   the fields), the counter copy taken in every cycle of the synchronized request, and the copy taken as the
   request falls, whose reads stayed within the age bound (116 of 130 ns at the functional clocks), so only a
-  tighter bound would catch it. With ``ring_out_ready`` and ``tx_ready`` held low in an early trial, an idle
-  node did not raise ``channel_ready`` within 64 cycles. That may conflict with the specification's "the
-  readies do not hold the load" and has not been followed up.
+  tighter bound would catch it.
 * Release 1.1's crossings assume that ``clk`` runs at least three times as fast as ``pclk``. A bench of the
   APB block alone failed with ``clk`` at 9.97 ns after a ``pclk`` reset during a load request. Release 1.2
   removes the assumption, and the crossing bench above covers it.

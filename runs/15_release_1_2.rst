@@ -1,5 +1,5 @@
-Release 1.2: runs 31 and 32
-===========================
+Release 1.2: runs 31 to 37
+==========================
 
 Release 1.2 removes the ratio that release 1.1's crossings need between ``clk`` and ``pclk``, as a
 functional ECO on release 1.1's routed database. The RTL change is ``eco/crossings.patch``, which
@@ -368,6 +368,57 @@ shown. Power rises by 3.4 uW; the spares' share is their leakage, 36.1 nW at TT.
 ``make eco_checks`` on this build passed all six: layout figures, stall slack, scan shift, four-state,
 routed outline and the crossing bench on the ECO's final netlist (10 of 10, 1,129 s). CI in a fresh clone of
 6e72476 with an empty ``HOME``: ``ci: 12 passed, 0 failed`` in 1,375 s.
+
+Run 36: the drain change
+------------------------
+
+Commits 5dcc51f to 71565cc. With ``ring_out_ready`` or ``tx_ready`` low from power-up, or sampled low from
+two to four edges after a sweep's last output beat, a channel load waited for the readies although no sweep
+was ahead of it (review row D1). The drain counted 16 advancing cycles from the last active slot, and the
+count started from zero at a ``clk`` reset. ``eco/drain.patch``, applied after ``eco/crossings.patch``, ends
+the drain once no slot is active, no finished sweep waits for the egress line and the line and both port
+registers are empty, and removes the count's five registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off ``lock,design,bench``, ``precoder_node_eco``, both patches
+     - 3, 14 and 16 items passed, ``bench_sweep_cycles`` 146, ``bench_vector_cycles`` 64
+   * - drain bench, patched RTL, 3 and 4 lanes
+     - 10 of 10 pass (62 s for all four designs on three cores)
+   * - drain bench, release 1.1's RTL, 3 and 4 lanes
+     - the eight drain runs fail with their recorded lines, ``idle_sweep`` passes
+   * - drain bench, patched synthesis netlist, before ``idle_sweep`` was added
+     - 4 of 4 pass, 563 s on four cores
+   * - crossing bench, patched RTL and release 1.1's
+     - 20 passed as required (64 s)
+   * - mutants of the crossing logic (16)
+     - 15 caught, ``counter_take_level`` equivalent, as before
+   * - mutants of the drain condition, by hand (6)
+     - 5 caught, the transmit port register's term redundant in operation (verification plan)
+
+The idle sweep from the edge that takes ring-in beat 0 to the edge that sends the third ring-out beat, over
+48 start offsets at 3 lanes and 45 at 4 (three rotations), on both RTLs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Latency by slot phase (cycles)
+     - Minimum, maximum
+   * - 3
+     - 144, 147, 146, 145, repeating every 4 cycles
+     - 144, 147
+   * - 4
+     - 137, 136, 135, repeating every 3 cycles
+     - 135, 137
+
+The compare of release 1.1's synthesis against the patched one now finds 29 changed next states (the 15 of
+the crossings, ``channels.state``, ``freeze``, ``channel_ready`` and the ten bits of ``accepted``, whose
+drain-state terms change) and the five registers of the count, which leave the comparison and are taken out
+by the patch.
 
 Open
 ----

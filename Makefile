@@ -203,16 +203,18 @@ eco_handoff_views: eco_handoff
 	cp $(addprefix $(ECO_FLOW)/handoff/,precoder_node.lef precoder_node_SS.lib precoder_node_FF.lib precoder_node_pins.txt) handoff/eco/
 
 # The chains are release 1.1's without the registers that the patch removed. The crossing and drain
-# benches run on the ECO's final netlist beside the project's checks.
+# benches run on the ECO's final netlist, in the background beside the project's checks.
 eco_checks: eco_final
 	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs && python3 eco/chains.py --start build/flow/reports/scan_chains.txt \
 		--removed $(ECO_FLOW)/reports/eco_removed_registers.txt --output $(ECO_FLOW)/reports/scan_chains.txt
 	@status=0; \
+	bash eco/run_crossings.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/crossings_netlist.log 2>&1 & crossings=$$!; \
+	bash eco/run_drain.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/drain_netlist.log 2>&1 & drain=$$!; \
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_FLOW) CHECK_PREREQ= checks || status=1; \
-	if bash eco/run_crossings.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/crossings_netlist.log 2>&1; then \
-		echo "crossings_netlist: pass"; else echo "crossings_netlist: FAIL, see $(ECO_FLOW)/logs/crossings_netlist.log"; status=1; fi; \
-	if bash eco/run_drain.sh netlist $(ECO_FLOW)/final.v > $(ECO_FLOW)/logs/drain_netlist.log 2>&1; then \
-		echo "drain_netlist: pass"; else echo "drain_netlist: FAIL, see $(ECO_FLOW)/logs/drain_netlist.log"; status=1; fi; \
+	if wait $$crossings; then echo "crossings_netlist: pass"; \
+		else echo "crossings_netlist: FAIL, see $(ECO_FLOW)/logs/crossings_netlist.log"; status=1; fi; \
+	if wait $$drain; then echo "drain_netlist: pass"; \
+		else echo "drain_netlist: FAIL, see $(ECO_FLOW)/logs/drain_netlist.log"; status=1; fi; \
 	exit $$status
 
 include eco/eco.mk

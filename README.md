@@ -198,7 +198,7 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, sign-off of the lock, design, bench, coverage and mutants, the residual
 loop check, the counter bench, the `read_pending` proof, release 1.2's patched RTL (sign-off of its lock,
-design and bench, the crossing bench on both releases' RTL, and the crossing mutants), the flow through detailed placement (whose global
+design and bench, the crossing and drain benches on both releases' RTL, and the crossing mutants), the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
 at commit 6e72476 ("ci: 12 passed, 0 failed", 1,375 s, beside the ECO's checks), at 42147f6 (1,498 s on seven cores, beside ECO runs),
@@ -216,8 +216,9 @@ the other cores); at 108603c it took 1,007 s, and 763 s alone at d1d44a8.
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off and `make checks`, then the same for release 1.2's ECO (`signoff/precoder_node_eco.toml`, `make eco_checks`) |
 | `make eco_rtl`, `make eco_synth` | release 1.2's patched RTL in `build/eco/rtl/` and its synthesis in `build/eco/synth/` |
 | `make eco_final` | the ECO on release 1.1's `final.odb`: compare points, patch, spares, held-net route, outputs in `build/eco/flow/` |
-| `make eco_handoff`, `make eco_handoff_views`, `make eco_checks` | the ECO's hand-off views, their copy into `handoff/eco/`, and the project's checks with the crossing bench on the ECO's netlist |
+| `make eco_handoff`, `make eco_handoff_views`, `make eco_checks` | the ECO's hand-off views, their copy into `handoff/eco/`, and the project's checks with the crossing and drain benches on the ECO's netlist |
 | `bash eco/run_crossings.sh`, `bash eco/run_mutants.sh` | the crossing bench on the patched RTL and on release 1.1's RTL (its recorded failure), and the crossing mutants |
+| `bash eco/run_drain.sh` | the drain bench on the patched RTL and on release 1.1's RTL (its recorded failures) at 3 and 4 lanes |
 | `make check_floorplan` | floorplan, pin and scan check of the placed database |
 | `python3 model/make_cases.py` | regenerates the bench cases in `tests/cases/` |
 

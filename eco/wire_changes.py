@@ -84,9 +84,12 @@ problems = []
 for name in added + rewired:
     if name not in patch and name not in spares and name not in released:
         problems.append(f"{name} has new wires, but is neither a patch, spare nor released net")
-for name in rewired:
-    if split(final[name])[1] == "CLOCK":
-        problems.append(f"clock net {name} has new wires")
+# a clock net is routed again only where the patch took one of its sinks away
+clock_nets = [name for name in rewired if split(final[name])[1] == "CLOCK"]
+for name in clock_nets:
+    old_pins, new_pins = split(start[name])[0], split(final[name])[0]
+    if name not in patch or not new_pins < old_pins:
+        problems.append(f"clock net {name} has new wires, but lost no sink to the patch")
 for name in repinned:
     if name not in patch:
         problems.append(f"{name} connects other pins, but is no patch net")
@@ -113,7 +116,15 @@ for name in sorted(released):
 if not released:
     lines.append("none")
 lines.append("")
-lines.append("Every other net, clock nets and the clock trunk included, keeps release 1.1's wires.")
+lines.append("Clock nets routed again, each without the sinks that the patch removed")
+lines.append("")
+for name in clock_nets:
+    lost = sorted(split(start[name])[0] - split(final[name])[0])
+    lines.append(f"{name}  {len(lost)} sinks removed: {', '.join(lost)}")
+if not clock_nets:
+    lines.append("none")
+lines.append("")
+lines.append("Every other net, the other clock nets and the clock trunk included, keeps release 1.1's wires.")
 if problems:
     lines.append("")
     lines.append("Problems")
@@ -122,4 +133,5 @@ if problems:
 Path(args.report).write_text("\n".join(lines) + "\n")
 if problems:
     fail(f"{len(problems)} problems, first: {problems[0]}")
-print(f"wire_changes: {len(added)} new nets and {len(rewired)} nets routed again, {len(released)} of them released")
+print(f"wire_changes: {len(added)} new nets and {len(rewired)} nets routed again, {len(clock_nets)} of them clock "
+      f"nets, {len(released)} held nets released")

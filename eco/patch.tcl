@@ -345,6 +345,81 @@ for {set round 0} {$round < 30} {incr round} {
     }
 }
 
+# far leaves
+# A register output that feeds a new cell more than 20 um away reaches it through a buffer beside the
+# register. In run 37's first patch the drain's AND tree pulled 96 um of wire onto the QN of
+# ports.transmit_valid_register_reg, whose slew of 327 ps cost 63 ps on tx_valid and 50 ps on the drain.
+set far_limit [expr {20 * $dbu}]
+set leaf_buffers {}
+foreach leaf $eco_leaves {
+    lassign $leaf key kind object pin
+    if {$kind eq "port"} continue
+    set net [dict get $nets $key]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [dict exists $is_added [$driver getInst]]} continue
+    lassign [pin_point $driver] source_x source_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![dict exists $is_added $inst]} continue
+        lassign [dict get $targets [$inst getName]] x y
+        if {abs($x - $source_x) + abs($y - $source_y) > $far_limit} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} continue
+    set buffer [odb::dbInst_create $block [$database findMaster BUFx4f_ASAP7_75t_SL] ${key}_far]
+    set buffered [odb::dbNet_create $block ${key}_far]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    lappend added $buffer
+    lappend leaf_buffers $buffer
+    dict set is_added $buffer 1
+    dict set targets [$buffer getName] [list $source_x $source_y]
+    dict set changed_nets [$buffered getName] 1
+}
+puts "eco_patch: [llength $leaf_buffers] buffers for leaves more than 20 um from their new loads"
+
+# long nets
+# A new cell whose output reaches more than 20 um takes the SLVT flavour at twice the drive, where the kit
+# has it. The drain's AND tree crosses the strip from the egress registers to the channel load's state, and
+# with the synthesis sizes (AND5x1, AND4x1 in LVT) it missed setup by 60 ps at SS in the placement estimate.
+set resized 0
+foreach inst $added {
+    if {[lsearch -exact $leaf_buffers $inst] >= 0} continue
+    lassign [dict get $targets [$inst getName]] cell_x cell_y
+    set reach 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {$other eq $iterm} continue
+            set load [$other getInst]
+            if {[dict exists $is_added $load]} {
+                lassign [dict get $targets [$load getName]] x y
+            } else {
+                lassign [pin_point $other] x y
+            }
+            set reach [expr {max($reach, abs($x - $cell_x) + abs($y - $cell_y))}]
+        }
+    }
+    if {$reach <= $far_limit} continue
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_[LRS]+$} $name -> function drive suffix]} continue
+    set master NULL
+    foreach candidate [list ${function}x[expr {2 * $drive}]${suffix}_ASAP7_75t_SL ${function}x${drive}${suffix}_ASAP7_75t_SL] {
+        set master [$database findMaster $candidate]
+        if {$master ne "NULL"} break
+    }
+    if {$master eq "NULL" || [$master getName] eq $name} continue
+    $inst swapMaster $master
+    incr resized
+}
+puts "eco_patch: $resized new cells on nets longer than 20 um resized"
+
 # free sites
 # Every cell but filler and decap is an obstacle, and so is the placement blockage. A new cell takes the
 # free run of sites nearest its target in its own or a nearby row, and the fill under it is removed.

@@ -2,6 +2,20 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 read_db [file join $build_dir eco_route.odb]
 check_placement -verbose
 
+# names
+# A netlist cannot hold an instance and a net of one name, and the patch names each far-leaf buffer after
+# its output net. Such an instance takes a suffix here, on the routed database, since the name of a patch
+# cell changes no wire.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} continue
+    if {[$block findInst ${name}_cell] ne "NULL" || ![$inst rename ${name}_cell]} {
+        error "eco_final: instance $name, named like a net, cannot be renamed"
+    }
+    puts "eco_final: instance $name renamed ${name}_cell, the name of a net"
+}
+
 # layer and via resistance and capacitance
 # The route builds the design from DEF and LEF, whose technology carries none; release 1.1's database has
 # the platform's values, which the hand-off's power grid analysis reads (PSM-0021 without them). They are

@@ -312,10 +312,11 @@ placement parasitics before any correction and the routed figures of run 11.
        special wiring elsewhere), and only the patch's and the spares' nets are routed and spliced in. A
        marker on the assembled design becomes a keepout for the routed net, and only where that fails is
        its held net released, named with its reason.
-     - ``nets_rerouted`` and the insertion figures beside release 1.1's: every clock net and the trunk keep
-       their wires; run 33 released six held nets (``nets_rerouted`` 219 against 214), run 35, with keepouts
-       tried first and patch cells off held wires over their pins, gives 214 and a mean ``clk`` arrival
-       1.4 ps later at SS
+     - ``nets_rerouted`` and the insertion figures beside release 1.1's: the trunk and every clock net but
+       the two leaf nets that lost the drain count's registers keep their wires (run 37, one held net
+       released). The held trunk's double spacing is not kept against new wires, and in run 37 the drain's
+       new wires beside it add 5.9 fF to the trunk's root net and 4.0 fF to its west net, so every ``clk``
+       sink arrives 9.3 ps later at SS
    * - E4
      - A new ``clk``-side flip-flop, or a dead one whose clock is tied, changes the tree's sinks.
      - medium

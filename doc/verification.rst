@@ -369,7 +369,7 @@ Any other line, a pass, a time-out or a compile error fails that mode. The recor
 review row X1 comes later in the same step and is not reached, because the bench stops at its first miss.
 ``bash eco/run_crossings.sh netlist FILE`` runs the bench on a flat netlist with the kit's cell models
 (about 18 minutes on four cores), and ``make eco_checks`` runs it on the ECO's final netlist: on run 33's
-netlist it passed 10 of 10 (1,163 s). The project's other checks on that layout: scan shift (spare
+netlist it passed 10 of 10 (1,163 s), and on run 37's, with both patches, 10 of 10 (1,299 s). The project's other checks on that layout: scan shift (spare
 flip-flops with a tied clock left out, and a spare moved onto a clock seen failing), four-state and stall
 slack passed; the routed outline check and the layout figures failed there, the first on the floorplan
 area properties that the DEF route lost (commit 94e9af5 keeps them) and the second on the 34 spare
@@ -423,7 +423,7 @@ Release 1.1's first miss at 3 lanes is
     BENCH FAIL 3 lanes, pclk +0.183 ns, power-up with ring_out_ready low: channel_ready low 11 clk cycles after LOAD_START completed, with no output due
 
 ``bash eco/run_drain.sh netlist FILE`` runs it on a flat netlist at 3 lanes, and ``make eco_checks`` on the
-ECO's final netlist. In run 36 (commit fb73af0, 62 s on three cores) the patched RTL passed 10 of 10 and
+ECO's final netlist, where run 37 passed 5 of 5 (519 s on four cores, idle sweep 144 to 147 cycles). In run 36 (commit fb73af0, 62 s on three cores) the patched RTL passed 10 of 10 and
 release 1.1's RTL gave its 8 recorded failures and 2 passes. The idle sweep took 144 to 147 cycles at 3 lanes
 (144, 147, 146, 145 repeating with the 4-cycle turn) and 135 to 137 at 4 lanes, on both RTLs.
 

@@ -420,11 +420,139 @@ the crossings, ``channels.state``, ``freeze``, ``channel_ready`` and the ten bit
 drain-state terms change) and the five registers of the count, which leave the comparison and are taken out
 by the patch.
 
+Run 37: the release run
+-----------------------
+
+``make handoff`` from a fresh clone of commit 22e7d6a with an empty build folder and an empty ``HOME``, on 8
+threads (3 h 6 min). The base stages' inputs did not change after that commit, and the clone took the
+later commits before the ECO stages used them. The parts of ``make signoff`` then ran on that build as their
+inputs landed, some side by side: release 1.1's sign-off and ``make checks``, the ECO stages, its hand-off
+views, ``make eco_checks``, and the ECO's sign-off with ``--record``, then with ``--release``.
+
+Release 1.1 rebuilt: ``SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels,
+faults``, with ``record`` 19 of 19 and ``rebuilt`` 4 of 4, and ``make checks`` passed all five.
+
+The ECO's first patch (commit 4f268ad) routed clean after three rounds but missed setup at SS by 62.7 ps on
+``tx_valid`` and by 49.9 ps into ``channels.accepted``. The drain's AND tree took the QN of
+``ports.transmit_valid_register_reg`` (x = 135 um) to a new AND5 at x = 231 um, so 96 um of new wire gave
+that pin a slew of 327 ps, and the tree then crossed the strip to the channel load's state at x = 70 um in
+weak cells (AND5x1, AND4x1 in LVT, AND3x1). The patch now takes a register output that feeds a new cell
+more than 20 um away through a BUFx4f beside the register (8 leaves), and gives the new cells on nets longer
+than 20 um SLVT at twice the drive (7 cells). The placement estimate moved those paths from -77.6 and
+-60.2 ps to +20.5 and +73.2 ps. The buffers shared their output nets' names, which stopped Verilator in the
+hand-off, so the final stage renames such an instance with the suffix ``_cell`` on the routed database.
+
+The second patch (commit 899dbbe, final stage of 9d18506): 172 cells added (164 of the cones and 8 leaf
+buffers), 118 start cells removed (the five registers of the drain count and 113 logic cells with no load
+left), 156 filler and decap cells removed, 296 nets to route, no start cell moved. The scan links after the
+five registers take their scan inputs, and the five chain positions leave the ECO's chain report. The route
+was clean after round 3 (1,918 s, 779 fill cells). Round 1 left no router violation and 11 markers on the
+assembled design, which became keepouts; in round 2 the routed net ``_31376_`` again could not avoid the
+keepout for corner spacing on M2 at (5.765, 45.522) um, and ``_31469_`` was released and routed again, this
+time onto new wires.
+
+From ``reports/eco_wires.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Nets
+   * - new nets, routed (172 of the patch, 34 spare tie nets)
+     - 206
+   * - nets routed again (124 patch nets, among them two clock leaf nets; one released held net)
+     - 125
+   * - nets removed with their drivers
+     - 118
+   * - ``nets_rerouted`` in all
+     - 449
+
+The two clock leaf nets are ``clknet_3_7__leaf_control.control_clock_section1`` (two sinks removed) and
+``clknet_4_0_0_control.control_clock`` (three). Every other clock net and the trunk keep release 1.1's wires.
+
+``signoff run signoff/precoder_node_eco.toml -j 8 --record`` gave
+
+    SIGNOFF PASS precoder_node_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+with ``goals`` 5 of 5 (``nets_rerouted`` 449, at most 449; ``cells_moved`` 0), ``frozen`` 7 of 7 (118
+placement and 39 clock tree changes allowed by the exception list), ``equiv`` and ``rtl`` 6 of 6 against
+the patched RTL, ``rebuilt`` 4 of 4 against the views committed from this build (the Liberty views changed,
+the LEF and pin order did not), and the ECO's 17 rows of ``runs/signoff.csv`` written. With those rows
+committed (commit 1d01990), ``signoff run signoff/precoder_node_eco.toml -j 8 --release`` on the same build
+(about 1,080 s) gave
+
+    SIGNOFF PASS precoder_node_eco: 31 passed; not applicable: antenna, levels, faults
+
+with ``record`` 19 of 19. Sign-off's slack: ``func`` setup +25.1, +194.1 and +280.1 ps at SS, TT and FF,
+hold +17.7, +10.9 and +4.4 ps; ``shift`` setup +463.6 and +717.9 ps at SS and FF, hold +17.7 and +4.4 ps;
+skew 33.1 ps, port registers 17.7 ps from the mean, clock pin slew 49.7 ps, IR drop 2.50%, DRC 0 markers
+beyond the stock classes. The worst setup path at TT and FF is now the patched one from ``channel_valid``
+into ``channels.accepted[4]_reg``, 3.8 ps below release 1.1's worst at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 29)
+     - ECO (run 35)
+     - ECO (run 37)
+   * - Setup WNS ``func`` SS (ps), sign-off
+     - +26.5
+     - +25.5
+     - +25.1
+   * - Hold WNS, sign-off (ps)
+     - +3.3
+     - +5.1
+     - +4.4
+   * - ``func`` SS setup, hold; FF setup, hold (ps), the ECO's timing script
+     - 
+     - 
+     - +25.1, +17.7; +280.2, +4.1
+   * - ``shift`` SS setup, hold; FF setup, hold (ps), the ECO's timing script
+     - 
+     - 
+     - +463.6, +22.6; +717.9, +3.8
+   * - Skew within ``clk`` at SS, FF (ps)
+     - 34.1, 32.0
+     - 33.1
+     - 33.1, 29.1
+   * - Mean ``clk`` arrival at SS, FF (ps)
+     - 381.6, 238.6
+     - 383.0, 239.5
+     - 390.9, 246.3
+   * - Power at TT on the workload (mW)
+     - 95.671
+     - 95.674
+     - 95.676
+   * - Cell area (um2); placed logic cells
+     - 8,996.2; 55,125
+     - 9,037.5; 55,515
+     - 9,039.9; 55,553
+   * - ``nets_rerouted``
+     - 
+     - 214
+     - 449
+
+Every ``clk`` sink arrives 9.3 ps later at SS and 7.7 ps at FF, with the trunk's wires unchanged. The
+trunk's stage from root to centre takes 53.7 ps against 46.0 ps, and from the west buffer to tap 0 29.7
+against 26.1 ps, because the extracted capacitance of ``clk_trunk_net_root`` rose from 17.8 to 23.7 fF and
+that of ``clk_trunk_net_west`` from 13.8 to 17.9 fF. The drain's new wires run beside the trunk along the
+middle of the strip, and the held-net route keeps the trunk at the LEF's spacing, not at its double spacing.
+Skew and setup slack move by 1.4 ps at most, since the shift is nearly the same at every sink. The hand-off views
+carry the later insertion.
+
+``runs/eco_routed.png`` shows this build. ``runs/eco_places.png`` is still run 35's placement, which shows
+only the crossing patch and the spares.
+
+``make eco_checks`` on this build passed all eight: layout figures, stall slack, scan shift (12,175 scan
+flip-flops, 34 spares with a tied clock left out, 17 chains), four-state, routed outline, the crossing bench
+on the ECO's final netlist (10 of 10, 1,299 s) and the drain bench on it (5 of 5, 519 s, idle sweep 144 to
+147 cycles).
+
 Open
 ----
 
-* Release 1.2 itself: ``make signoff`` from a fresh clone with commit 1192277's scripts and the ECO's committed
-  views and rows, then ``signoff run signoff/precoder_node_eco.toml --release`` on that build. Run 34 shows
-  that the base and the ECO stages repeat exactly from a fresh clone at 8 threads.
-* The cause of the 1.4 ps move in the mean ``clk`` arrival is not shown.
-
+* The trunk's 9.3 ps of extra insertion at SS from the drain's wires beside it: a route that kept the
+  trunk's double spacing against new wires would avoid it, and none has been tried.
+* The cause of run 35's 1.4 ps move in the mean ``clk`` arrival was not shown; run 37 shows the same
+  mechanism at a larger size.

@@ -368,3 +368,23 @@ setup and 8 ps hold uncertainty. Figures that rest on the macros' typical-only v
      - 0
      - 9,037.5
      - ``15_release_1_2.rst``
+   * - 36
+     - fb73af0
+     - release 1.2's drain change on the patched RTL: drain bench 10 of 10, release 1.1 failing as recorded; idle sweep 144 to 147 cycles over the slot phases (135 to 137 at 4 lanes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``15_release_1_2.rst``
+   * - 37
+     - 22e7d6a to 1d01990, ``make handoff`` from a fresh clone, then the ECO
+     - release 1.1 rebuilt: SIGNOFF PASS, record 19 of 19, checks 5 of 5; the ECO of both patches: first patch missed setup by 62.7 ps, second clean after 3 rounds, 449 nets with new wires, SIGNOFF PASS with ``--record``, eco_checks 8 of 8
+     - +25.1
+     - 0
+     - +4.4
+     - 
+     - 0
+     - 9,039.9
+     - ``15_release_1_2.rst``

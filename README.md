@@ -8,51 +8,59 @@ the step to the antenna's transmit sample and subtracts step times column from t
 forwards. After a vector's second sweep the samples go to the IFFT. Three user lanes process one vector every
 64 cycles (15.6 M vectors/s against 11.5 M needed).
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 makes the crossings between `clk` and `pclk` hold at any ratio of the two clocks, so `clk` may
 run from a reference or a test clock while the PLL locks (release 1.1 needs `clk` at least three times as
-fast as `pclk`). It is a functional ECO on release 1.1's routed database: the RTL change is
-`eco/crossings.patch`, which `make eco_rtl` applies to a copy in `build/eco/rtl/`, and the stages of
-`eco/eco.mk` compare the two syntheses, copy the changed cones into the database, place spare cells and
-route the new nets with every other net held. `signoff/precoder_node_eco.toml` is its sign-off
-configuration; its hand-off views are in `handoff/eco/` and its rows in `runs/signoff.csv`. Release 1.1's
-files are unchanged, and release 1.1 (commit 26c4cee) is the release that ships: release 1.2 has not been
-through its release run.
+fast as `pclk`), and lets a channel load start whatever the readies once the sweeps ahead of it have sent
+their outputs (release 1.1 waits for the readies after a `clk` reset and when they fall just after a sweep's
+last output beat). It is a functional ECO on release 1.1's routed database. The RTL changes are
+`eco/crossings.patch` and `eco/drain.patch`, which `make eco_rtl` applies in turn to a copy in
+`build/eco/rtl/`, and the stages of `eco/eco.mk` compare the two syntheses, copy the changed cones into the
+database, take out the five registers that the patched RTL no longer has, place spare cells and route the new
+nets with every other net held. `signoff/precoder_node_eco.toml` is its sign-off configuration; its
+hand-off views are in `handoff/eco/` and its rows in `runs/signoff.csv`. Release 1.1's files are unchanged,
+and `make signoff` rebuilds and signs off both releases. Release 1.1 (commit 26c4cee) is the earlier release.
 
-Where it stands (`runs/15_release_1_2.rst`, runs 33 to 35):
+How it was signed off (run 37, `runs/15_release_1_2.rst`): `make handoff` ran from a fresh clone of commit
+22e7d6a with an empty build folder and an empty HOME, on 8 threads; the base stages' inputs did not change
+after it, and the clone took the later commits before the ECO stages used them. On that build release 1.1's
+configuration gave `SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults`
+(`record` 19 of 19), `make checks` and `make eco_checks` passed (the crossing and drain benches on the ECO's
+netlist among them), and `signoff run signoff/precoder_node_eco.toml --record` gave `SIGNOFF PASS
+precoder_node_eco: 30 passed; not applicable: antenna, levels, faults, record` and wrote the ECO's rows of
+`runs/signoff.csv`. With those rows committed (commit 1d01990), `signoff run
+signoff/precoder_node_eco.toml --release` on the same build gave
 
-- Run 35, commit 1192277's scripts on a working build: `signoff run signoff/precoder_node_eco.toml --record`
-  gave `SIGNOFF PASS precoder_node_eco: 30 passed; not applicable: antenna, levels, faults, record`, and wrote
-  the ECO's rows of `runs/signoff.csv`.
-- Run 34, `make signoff` from a fresh clone with run 33's ECO scripts (commit 7bc8cb7): release 1.1's
-  configuration gave `SIGNOFF PASS precoder_node: 30 passed; not applicable: frozen, antenna, levels, faults`
-  with `record` 19 of 19, `make checks` and `make eco_checks` passed (the crossing bench 10 of 10 on the ECO's
-  netlist), and the ECO's configuration failed on `nets_rerouted` 219 (six held nets released) and on the
-  then missing record. Run 35's route removes those releases.
-- Open: `make signoff` from a fresh clone of the current files and `signoff run
-  signoff/precoder_node_eco.toml --release` on it.
+    SIGNOFF PASS precoder_node_eco: 31 passed; not applicable: antenna, levels, faults
 
-| Figure | Release 1.1 (run 29) | Release 1.2 ECO (run 35) | Target of 1.2 | Status |
+with `record` 19 of 19. Release 1.2 ships `rtl/` with both patches applied, as `make eco_rtl` makes it, on
+the layout that `make eco_final` builds from release 1.1's `final.odb`. Open: the drain's new wires run beside
+the `clk` trunk at the LEF's spacing rather than the trunk's double spacing, which adds 9.3 ps of insertion
+at SS at every sink (the hand-off views carry it); the setup WNS at FF is 3.8 ps below release 1.1's, more
+than the 2 ps that the ECO aimed at, though far above the limit.
+
+| Figure | Release 1.1 (run 29) | Release 1.2 ECO (run 37) | Target of 1.2 | Status |
 |---|---|---|---|---|
 | Locked testbench on the patched RTL | | sign-off `lock`, `design`, `bench`: 3, 14 and 16 items passed | passes unchanged | met |
-| Crossing bench (9 ratios, saturation) | fails 9 of 10 with the recorded line (RTL and final netlist) | patched RTL and synthesis 10 of 10 (run 31), the ECO's final netlist 10 of 10 (runs 33, 34 and 35) | fails on 1.1 as recorded, passes on 1.2 | met |
-| Mutants of the crossing logic | | 15 of 16 caught, one equivalent at the ports | each caught or explained | met |
-| `frozen` | not applicable | 7 of 7: no start cell moved, 51 gates removed and 34 spare flip-flops, all listed | passed | met |
+| Crossing bench (9 ratios, saturation) | fails 9 of 10 with the recorded line (RTL and final netlist) | patched RTL 10 of 10 (run 36), the ECO's final netlist 10 of 10 (run 37) | fails on 1.1 as recorded, passes on 1.2 | met |
+| Drain bench (3 and 4 lanes; 3 on netlists) | fails the 8 drain runs with the recorded lines | patched RTL 10 of 10 (run 36), the ECO's final netlist 5 of 5 (run 37) | fails on 1.1 as recorded, passes on 1.2 | met |
+| Mutants of the crossing logic; of the drain condition | | 15 of 16 caught, one equivalent at the ports; 5 of 6 caught by hand, one redundant in operation (run 36) | each caught or explained | met |
+| `frozen` | not applicable | 7 of 7: no start cell moved, 118 start cells removed (the drain count's 5 registers among them) and 34 spare flip-flops, all listed | passed | met |
 | `equiv`, `rtl` | proved | 6 of 6 and 6 of 6 against the patched RTL | proved | met |
-| `cells_added`, `cells_removed`, `cells_moved` | | 407 (sign-off's count; 67 patch and 374 spare cells by the stage), 51, 0 | moved 0 | met |
-| `nets_rerouted` | | 214: 101 new, 62 patch nets routed again, 51 removed; one held net released and routed back onto its own wires | at most 214 (patch and spares) | met |
-| Setup WNS `func` SS, TT, FF | +26.5, +195.7, +283.9 ps | +25.5, +197.4, +284.7 ps | met, within 2 ps | met |
-| Hold WNS `func` SS, TT, FF | +17.9, +11.3, +3.3 ps | +17.9, +11.3, +5.1 ps | met, within 2 ps | met |
-| `shift` setup SS, FF; hold SS, FF | +464.1, +718.1; +17.9, +3.3 ps | +462.6, +717.5; +17.9, +5.1 ps | met | met |
-| Skew within `clk` | 34.1 ps | 33.1 ps | <= 80 ps, within 2 ps | met |
+| Cells added, removed, moved by the patch | | 172 (164 of the cones, 8 leaf buffers) and 374 spares; 118; 0 | moved 0 | met |
+| `nets_rerouted` | | 449: 206 new, 125 routed again (two clock leaf nets that lost sinks, one released held net), 118 removed | at most 449 (patch, spares, released nets) | met |
+| Setup WNS `func` SS, TT, FF | +26.5, +195.7, +283.9 ps | +25.1, +194.1, +280.1 ps | >= 0, within 2 ps of 1.1 | met at SS and TT; FF 3.8 ps lower, on the patched path from `channel_valid` into `channels.accepted` |
+| Hold WNS `func` SS, TT, FF | +17.9, +11.3, +3.3 ps | +17.7, +10.9, +4.4 ps | >= 0, within 2 ps | met |
+| `shift` setup SS, FF; hold SS, FF | +464.1, +718.1; +17.9, +3.3 ps | +463.6, +717.9; +17.7, +4.4 ps | >= 0 | met |
+| Skew within `clk` at SS, FF | 34.1, 32.0 ps | 33.1, 29.1 ps | <= 80 ps, within 2 ps | met |
 | Worst clock pin slew, TT | 49.7 ps | 49.7 ps | <= 60 ps | met |
-| Port registers from the mean, SS, TT, FF | 14.8, 16.7, 18.3 ps | 16.4, 15.6, 17.3 ps | <= 50 ps, within 2 ps | met |
-| Mean `clk` arrival, SS | 381.6 ps | 383.0 ps (clock wires unchanged) | reported | |
-| Power at TT on the workload | 95.671 mW | 95.674 mW; the spares 36.1 nW of leakage | reported, spares apart | reported |
-| Routing, DRC, LVS, IR drop | pass | pass (`routing` 6 of 6, `drc` 3 of 3, `lvs` 7 of 7, 2.50%) | pass | met |
+| Port registers from the mean, worst corner | 18.3 ps | 17.7 ps | <= 50 ps, within 2 ps | met |
+| Mean `clk` arrival, SS, FF | 381.6, 238.6 ps | 390.9, 246.3 ps (trunk wires unchanged, 5.9 fF of new coupling on its root net) | reported | reported |
+| Power at TT on the workload | 95.671 mW | 95.676 mW; the spares 36.1 nW of leakage | reported | reported |
+| Routing, DRC, LVS, IR drop | pass | pass (`routing` 6 of 6, `drc` 3 of 3 with 0 markers beyond the stock classes, `lvs` 7 of 7, 2.50%) | pass | met |
 | Spares | | 34 clusters, 374 cells, farthest register 22.98 um | about 25 um | met |
-| Release run: `make signoff` from a fresh clone, `--release` | | not run with the current files | SIGNOFF PASS | open |
+| Release run: fresh clone, sign-off, `--release` | | `SIGNOFF PASS precoder_node_eco: 31 passed` with `--release` (run 37) | SIGNOFF PASS | met |
 
 ## Release 1.1
 

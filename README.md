@@ -209,7 +209,7 @@ loop check, the counter bench, the `read_pending` proof, release 1.2's patched R
 design and bench, the crossing and drain benches on both releases' RTL, and the crossing mutants), the flow through detailed placement (whose global
 stage stops on an unconnected supply pin, an unconstrained endpoint or a constraint that matches nothing),
 early sign-off on the placed database and the floorplan check. It passed in a fresh clone with an empty HOME
-at commit 6e72476 ("ci: 12 passed, 0 failed", 1,375 s, beside the ECO's checks), at 42147f6 (1,498 s on seven cores, beside ECO runs),
+at commit fe1bbb8 ("ci: 13 passed, 0 failed", about 1,500 s, the drain bench among them), at 6e72476 ("ci: 12 passed, 0 failed", 1,375 s, beside the ECO's checks), at 42147f6 (1,498 s on seven cores, beside ECO runs),
 and at commit 26c4cee, release 1.1 ("ci: 8 passed, 0 failed", 1,033 s on seven cores, beside a sign-off run on
 the other cores); at 108603c it took 1,007 s, and 763 s alone at d1d44a8.
 
